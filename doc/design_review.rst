@@ -1,0 +1,146 @@
+===========================
+Shaunavon-BSE design review
+===========================
+
+The plan was reviewed before any design work, and the findings were worked
+through from the requirements and the plan alone. Each finding is a concrete
+case that fails under the plan as it stood, and the plan was fixed for every
+one. DR-1 to DR-12 come from the first review. The revised plan was reviewed
+again in the same way, which gave SR-1 to SR-3. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With two cycles per heap level, one operation's compare waited on a
+       value that the operation ahead was still computing, so a register-file
+       read and two 46-bit compares in series took 1,000 to 1,270 ps against
+       about 860 ps.
+     - high
+     - Every level takes one cycle and its compare launches the read of the
+       chosen child's children. Operations stay two levels apart and only the
+       same-edge forward remains.
+     - tb/heap, placement timing report (heap register-file paths, merge loop)
+   * - DR-2
+     - With k = 3 and a heap of 10, 12 and 15, candidate 100 was exported as
+       the root before it sifted down. A document with bound 50 and score 40
+       was skipped, and 12, 15, 100 came back instead of 15, 40, 100.
+     - high
+     - In the accept cycle the new root is the minimum of the candidate and
+       both level-1 children, and that value is exported.
+     - +test=review, tb/heap
+   * - DR-3
+     - The end marker of an empty stream (doc 0xFFFFFF, tf 3) was merged as a
+       document once the other streams ended, and it beat the EMPTY root into
+       the results.
+     - high
+     - Doc 0xFFFFFF with last set is an end marker that the merge pops and
+       never scores.
+     - +test=empty_streams
+   * - DR-4
+     - With 16 credits on a 13-cycle credit loop, a burst of eight survivors
+       at a 25% average pass rate already cost a cycle, so the merge fell
+       below one document per cycle.
+     - high
+     - One registered stall flag, set at 6 entries of an 8-entry queue, turns
+       off the unit gates of lanes and sum. The throughput condition and the
+       window of the figure are defined.
+     - +test=workload, +test=review
+   * - DR-5
+     - A TABLE sent during a query waited for the query to end and blocked
+       the CLOSE behind it for good. OPEN, OPEN, CLOSE and a CLOSE after reset
+       hung the same way.
+     - high
+     - One command state machine judges every header. TABLE or OPEN in a query
+       and CLOSE outside one are errors, dropped with their payload.
+     - +test=errors
+   * - DR-6
+     - After a reset in word 40 of a 129-word TABLE, the next payload word was
+       read as a header and could open a query with a random mask. No beat
+       bit carried the error.
+     - high
+     - Bits 63:60 give every word's type and payload outside a packet is
+       dropped. Bit 61 of every beat of the final burst carries the error
+       flag.
+     - +test=errors, +test=resets
+   * - DR-7
+     - From a random start the queue's unit gate was off, so its pointers
+       missed a 4-cycle reset and stale keys entered the heap at the first
+       OPEN.
+     - high
+     - Every clock gate is forced on during reset. The minimum reset length
+       covers the registered copy, the gate latch and one gated edge.
+     - sign-off gatesim, four-state Icarus run
+   * - DR-8
+     - With every input registered, cmd_ready stayed high for the cycle after
+       rst_n was sampled low and took a word. Gating the outputs with the
+       rst_n pin left -29 ps on cmd_ready.
+     - high
+     - The port handshake flops take rst_n directly and the rest of the block
+       a registered copy. A transfer on the first edge that samples rst_n low
+       is discarded.
+     - +test=resets
+   * - DR-9
+     - With bounds in Q9.13 the bound sum wrapped (0x3FFFFF + 1 gives 0), so
+       once the heap was full every document with both terms was skipped,
+       the best one included.
+     - high
+     - Bounds use the term score format Q6.13, and eight of them sum to at
+       most 0x3FFFF8.
+     - +test=k_limits
+   * - DR-10
+     - An 8-way minimum tree of three 24-bit compare-and-select levels, with
+       the pop and the head mux, came to about 1,130 ps derated.
+     - high
+     - 28 parallel pairwise compares give each stream an is-minimum flag (an
+       AND of seven), about 460 ps.
+     - placement timing report (heap register-file paths, merge loop),
+       +test=ties
+   * - DR-11
+     - The macro pairs take about 101 um of the 135 um east edge, so there was
+       no mid-height room for the east pins. A merge region of one third was
+       18% full while the rest was 69% full.
+     - high
+     - Command and result pins sit at the north end of the east edge above the
+       macro stack. Regions are sized from synthesized area (about 12, 45 and
+       40 um).
+     - CI floorplan check
+   * - DR-12
+     - With lanes at 60% of full load, two lanes leave 15 points and the rest
+       had to fall from 40 to 35 points. With sparse documents the two-term
+       ratio came to 62 to 83%.
+     - high
+     - The full and two-term loads carry every active term in every document.
+       Unused streams' FIFOs are gated and gated lanes feed zero to the sum
+       tree.
+     - power script
+   * - SR-1
+     - After a reset in mid-query the postings decoder kept presenting the old
+       query's postings, and the next query scored them.
+     - high
+     - The postings decoder is reset with the engine by the same rst_n and
+       presents no old posting after reset.
+     - +test=resets
+   * - SR-2
+     - The host took bounds from exact BM25. Because K is truncated down to
+       Q8.8, the block's score could exceed the bound and the skip test dropped
+       a document of the top k.
+     - high
+     - The host derives each bound from the block's own truncated arithmetic
+       at the term's largest tf and the smallest K in use.
+     - +test=review
+   * - SR-3
+     - post_ready fell on every pop, so a FIFO holding one posting could not
+       accept and pop in one cycle, and a stream that feeds every document ran
+       at half rate.
+     - high
+     - post_ready is registered from the FIFO's next occupancy, with the
+       cycle's push and pop counted.
+     - +test=workload, +test=backpressure

@@ -1,0 +1,832 @@
+==================
+Shaunavon-BSE plan
+==================
+
+Shaunavon-BSE scores documents for one query at a time with BM25 and keeps the
+best k of them in a min-heap. Eight postings streams sorted by doc ID enter on
+the west edge. Commands arrive and results leave on the east edge. The block
+is hardened flat in ASAP7 at 1,066.6 MHz (period 937.5 ps) at SS, 0.63 V,
+100 C, with about 48,000 placed cells and nine SRAM macros. The accelerator
+carries 24 copies, so area is paid for 24 times and the outline is set at the
+high end of utilization.
+
+This document is the specification. What is seen at the ports, the command
+words, the result beats and the outcome of every collision are given in the
+Shaunavon-BSE interface specification, and are not repeated here.
+
+
+Function
+========
+
+Merge and skip test
+-------------------
+
+The block works document at a time. Each active stream holds its postings in
+ascending doc ID order. In every cycle the merge takes the lowest doc ID among
+the stream heads and pops every stream whose head carries it, so equal doc IDs
+on several streams form one document. The document carries the tf of each
+present term and the length code of its lowest-numbered present stream.
+
+Before a document is issued the merge adds the upper bounds of its present
+terms and compares ``{ub_sum, ~doc}`` with a copy of the heap root. A document
+whose bound key is not above the root cannot enter the top k, so it is
+skipped. A skipped document still pops its streams and never reaches the
+lanes.
+
+A stream with no more postings sends an end marker (doc ID 0xFFFFFF with last
+set). The merge pops it, marks the stream done and never scores it, whatever
+its tf. A posting with last set and a real doc ID is scored and also ends the
+stream.
+
+Length table and lanes
+----------------------
+
+The length table is one 256 x 32 single-port SRAM that holds
+K = k1(1 - b + b * len / avgdl) in Q8.8 for each length code, in bits 15:0 of
+each word. It is loaded by TABLE commands, read once per issued document, and
+K is broadcast to the eight lanes.
+
+Lane s computes ``idf * tf(k1+1) / (tf + K)`` for term s with a restoring
+divider that produces two quotient bits per stage. A lane whose term is not in
+the query has its clock gates off and its inputs held at zero, so the K
+broadcast and the tf bus do not toggle it. A lane whose term is absent from one
+document does not load its stages for that document and gives 0.
+
+Sum and accept
+--------------
+
+An adder tree sums the eight term scores into the 22-bit document score. A
+pre-filter keeps a document only when its key ``{score, ~doc}`` is above the
+current root, and the survivors enter an 8-entry candidate queue. The heap then
+makes the final accept test (key strictly above the root) and replaces the root
+in the same cycle.
+
+The three tests (skip, pre-filter, accept) only drop documents that cannot
+enter, so the final heap holds exactly the top k keys among the query's
+documents. Ties on score go to the lower doc ID because the key carries the
+inverted doc ID.
+
+Top-k selection
+---------------
+
+The heap is a pipelined min-heap of 511 positions holding 46-bit keys
+(22-bit score, inverted 24-bit doc ID). A query uses positions 1 to k. Every
+position starts as EMPTY (key 0), which is below every real key, so the heap
+fills by replacing its root while any EMPTY entry remains and needs no separate
+insert operation. The heap takes one operation every two cycles.
+
+Commands and results
+--------------------
+
+Commands are packets of 64-bit words on the command stream. TABLE loads length
+table entries, OPEN starts a query with k, the term mask, k1+1 and one idf and
+upper bound per active term, and CLOSE ends it. One command state machine
+judges every header. Packets that are not legal in the current state are
+errors and are dropped with their payload.
+
+Drain and bursts
+----------------
+
+CLOSE waits until every active stream's last posting has been popped by the
+merge and the pipeline, candidate queue and heap are empty. The heap is then
+drained lowest key first by replacing the root with DRAINED (all ones) k times.
+EMPTY entries are skipped and the real ones are packed into 16-beat result
+bursts of 128 bytes. The last burst of a query is padded and flagged, so a
+query with no results still returns one burst. A sweep then writes EMPTY to
+every heap entry before the next OPEN can be taken.
+
+
+Number formats and arithmetic
+=============================
+
+All arithmetic truncates and is bit-exact with the reference model.
+
+.. list-table:: Formats
+   :header-rows: 1
+   :widths: 22 14 10 54
+
+   * - quantity
+     - format
+     - bits
+     - source
+   * - tf
+     - integer
+     - 8
+     - posting
+   * - length code
+     - integer
+     - 8
+     - posting, table index
+   * - doc ID
+     - integer
+     - 24
+     - posting, 0xFFFFFF reserved
+   * - k1+1
+     - Q2.8
+     - 10
+     - OPEN header
+   * - K
+     - Q8.8
+     - 16
+     - length table
+   * - idf
+     - Q4.12
+     - 16
+     - OPEN payload
+   * - upper bound
+     - Q6.13
+     - 19
+     - OPEN payload
+   * - ratio
+     - Q2.10
+     - 12
+     - divider
+   * - term score
+     - Q6.13
+     - 19
+     - lane output
+   * - document score
+     - Q9.13
+     - 22
+     - sum tree
+   * - key
+     - {score, ~doc}
+     - 46
+     - compared unsigned
+
+The lane computes::
+
+   ratio = floor(tf * k1p1 * 2^10 / (tf * 2^8 + K))     (0 when tf = 0)
+   term  = floor(idf * ratio / 2^9)
+
+Numerator and denominator both carry eight fraction bits, so the quotient
+carries the ten fraction bits of Q2.10. The product idf * ratio is Q6.22 and the
+shift by 9 leaves Q6.13.
+
+Intermediate widths follow from the largest operands (tf 255, k1p1 0x3FF,
+K 0xFFFF, idf 0xFFFF):
+
+.. list-table:: Intermediate widths
+   :header-rows: 1
+   :widths: 34 30 12 24
+
+   * - value
+     - largest
+     - bits
+     - stage
+   * - tf * k1p1
+     - 255 * 1023 = 260,865
+     - 18
+     - L0
+   * - dividend tf * k1p1 * 2^10
+     - 267,125,760
+     - 28
+     - L0
+   * - divisor tf * 2^8 + K
+     - 65,280 + 65,535 = 130,815
+     - 17
+     - L0
+   * - ratio
+     - 4,092 (0xFFC)
+     - 12
+     - L6
+   * - idf * ratio
+     - 65,535 * 4,092 = 268,169,220
+     - 28
+     - L7
+   * - term score
+     - 0x7FDF8
+     - 19
+     - L8
+   * - sum of two terms
+     - 0xFFBF0
+     - 20
+     - S0
+   * - sum of four terms
+     - 0x1FF7E0
+     - 21
+     - S0
+   * - document score
+     - 0x3FEFC0
+     - 22
+     - S1
+   * - ub_sum
+     - 8 * 0x7FFFF = 0x3FFFF8
+     - 22
+     - M1
+
+The largest ratio comes from K = 0, where it equals 4 * k1p1 for every tf
+above zero, so it is 4 * 1023 = 4,092 and fits in 12 bits. For tf above zero
+the dividend is below four times the divisor (tf * k1p1 < 4 * tf * 2^8), so
+the quotient never needs more than 12 bits and the divider stops after six
+stages of two bits. The divisor is at least 256 whenever tf is above zero, so
+there is no division by zero. The largest term is
+floor(65,535 * 4,092 / 512) = 523,768 = 0x7FDF8, and eight of them give the
+largest document score 0x3FEFC0.
+
+The key's reserved values follow from these limits. EMPTY is key 0 (score 0,
+doc 0xFFFFFF), and every real key is above it because no posting carries
+doc 0xFFFFFF. DRAINED is all ones (score 0x3FFFFF, doc 0), and no document
+reaches that score because the largest is 0x3FEFC0. Bounds in Q6.13 keep the
+sum of eight within 22 bits, so the bound sum never wraps.
+
+
+Pipeline
+========
+
+At most one document leaves the merge per cycle. The stages are:
+
+.. list-table:: Stages
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - stage
+     - unit
+     - work
+   * - M0
+     - bse_merge
+     - 2-entry FIFO per stream, 28 pairwise compares of the head doc IDs, an
+       is-minimum flag per stream (AND of seven), pop of the flagged streams
+   * - M1
+     - bse_merge
+     - tf per term, present mask, length code of the lowest present stream,
+       bound sum, skip test against the root copy, table address registered
+   * - M2 = L0
+     - bse_ltable, bse_lane
+     - K read and broadcast, tf * k1p1 and tf * 2^8 + K
+   * - L1 to L6
+     - bse_lane
+     - restoring divider, two quotient bits per stage
+   * - L7, L8
+     - bse_lane
+     - idf * ratio, truncated to Q6.13
+   * - S0, S1
+     - bse_sum
+     - adder tree of the eight term scores
+   * - A0
+     - bse_sum
+     - pre-filter against the root, push into the 8-entry candidate queue
+   * - H
+     - bse_heap
+     - accept test and root replacement in one cycle, then sift-down
+
+M0 and the ports
+----------------
+
+Each stream has a 2-entry FIFO whose head is the merge's compare input.
+post_ready is a flop loaded from the FIFO's next occupancy, with this cycle's
+push and pop both counted. A FIFO holding one entry therefore accepts and pops
+in the same cycle, and a stream sustains one posting per cycle. A ready that
+simply fell on every pop would halve the rate of a stream that feeds every
+document.
+
+The 28 compares run in parallel, one per pair of streams, and a stream is the
+minimum when it is not above any of the other seven. A done or inactive stream
+counts as above every other. This keeps the pop loop to one compare level and
+an AND gate.
+
+The merge issues a document only when every active stream that is not done
+holds a head, because an empty FIFO may still receive a lower doc ID. A stream
+that runs dry therefore stops the merge until its next posting arrives.
+
+Stall
+-----
+
+The only stall is a registered flag set while the candidate queue holds 6 or
+more of its 8 entries. It turns off the unit clock gates of the lanes and of
+the sum and holds the merge's pop and the M1 registers, so the pipeline freezes
+in place and no stall enable reaches a stage register. The table address holds
+during the stall, so the SRAM reads the same word again and K is still valid
+when the pipeline moves. The stream FIFOs keep accepting while frozen.
+
+Because the flag is registered, one more candidate can enter after the count
+reaches 6, so the queue holds at most 7 and never overflows.
+
+Root return
+-----------
+
+The root leaves the heap through two registers (root_q1, root_q2) to the skip
+test at M1. A root written on edge t is in root_q2 after edge t+2 and decides
+the skip registered on edge t+3, which meets the 3-cycle target. The root flop
+sits at the north end of the east side and the skip test in the merge strip
+about 80 um away, so the two registers also break that wire. Nothing else uses
+these wires. The pre-filter at A0 takes the root straight from the heap's root
+flop.
+
+The exported root is always the heap minimum, so during a query it only rises.
+A late root copy can only skip or filter fewer documents, never a document
+that belongs in the top k.
+
+Throughput
+----------
+
+While the heap fills, every document passes and the heap's rate of one
+operation per two cycles sets the pace. After the fill, document n passes
+with probability about k/n, so the survivors average fewer than one in two
+documents and the merge issues one document per cycle. The 8-entry queue
+absorbs bursts of survivors.
+
+
+Heap
+====
+
+.. list-table:: Heap levels
+   :header-rows: 1
+   :widths: 12 14 20 54
+
+   * - level
+     - entries
+     - storage
+     - macro (two banks each)
+   * - 0 to 4
+     - 31
+     - flops
+     - none
+   * - 5
+     - 32
+     - register file
+     - fakeregfile_32x46, 16 words used
+   * - 6
+     - 64
+     - register file
+     - fakeregfile_32x46
+   * - 7
+     - 128
+     - register file
+     - fakeregfile_64x64, 46 bits used
+   * - 8
+     - 256
+     - register file
+     - fakeregfile_128x64, 46 bits used
+
+Each register-file level is split into an even and an odd sibling bank, so
+both children of a node are read with one address in one cycle. The macros
+are 1R1W, clocked from the register clock tree. The length table is one
+fakeram7_256x32, which makes nine macros. HEAP_FLOP_LEVELS sets the number of
+flop levels (planned 5, legal 5 or 6). At 6, level 5 moves into flops (1,472
+more flops) and the block has seven macros.
+
+Operations
+----------
+
+Every operation is a replace of the root followed by a sift-down. Scoring
+replaces the root with a candidate whose key is above it, and draining replaces
+it with DRAINED. In the accept cycle the new root is the minimum of the
+candidate and both level-1 children, computed beside the accept compare, and
+the candidate moves to level 1 only when it loses. The root flop is therefore
+the heap minimum at every edge, which is what the skip test and the pre-filter
+need.
+
+A node whose position is above k is absent. It is never chosen as the smaller
+child, so an operation that reaches a node without present children stops
+there.
+
+Hazards
+-------
+
+Every level takes one cycle. The compare at level L picks the child that the
+operation moves to and in the same cycle launches the register-file read of
+that child's two children, so the compare at level L+1 starts with its data in
+the macro's output register. An operation may start every second cycle, so
+operations stay two levels apart and no compare ever waits for a value that
+another operation is computing in the same cycle.
+
+One hazard remains. Operation n writes a node at level L on the same edge as
+operation n+1, two levels behind, reads the sibling pair that contains it. The
+macro returns the old word for a read and a write of one address on one edge,
+so a forward register keeps the written address and data and one mux after
+the macro output selects it when the addresses matched. The register-file read
+path therefore passes through exactly one mux and one 3-way compare.
+
+Sweep
+-----
+
+A sweep writes EMPTY to every word of every bank in 128 cycles (the depth of
+the largest bank), and the flop levels clear in one cycle. It runs after reset
+and after every drain, once the drain's last writes are done. The root copies
+follow the sweep back to EMPTY, so the first documents of the next query are
+never skipped against an old root.
+
+
+Command state machine
+=====================
+
+One state machine in bse_cmd orders every packet. Packets execute in the order
+received.
+
+.. list-table:: States
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - state
+     - entered
+     - left
+   * - SWEEP
+     - after reset, after DRAIN
+     - sweep done, to IDLE
+   * - IDLE
+     - sweep done
+     - last OPEN payload word accepted, to QUERY
+   * - QUERY
+     - OPEN complete
+     - CLOSE accepted, streams ended and pipeline, queue and heap empty, to
+       DRAIN
+   * - DRAIN
+     - as above
+     - last beat of the final burst sent, to SWEEP
+
+TABLE and OPEN are legal in IDLE, CLOSE in QUERY. cmd_ready is low from the
+acceptance of CLOSE until the sweep that follows the drain has ended, so no
+command is judged in DRAIN or SWEEP. The legal packets, errors and their
+outcomes are tabled in the Shaunavon-BSE interface specification, section
+Command state machine.
+
+
+Reset
+=====
+
+rst_n is synchronous and active low. The handshake flops of the ports
+(post_ready, cmd_ready, res_valid) take rst_n directly, and the rest of the
+block takes one registered copy (rst, active high). Control state is reset
+(valids, state machines, counters, pointers, the error flag). Datapath
+registers and the macros are not reset. Every clock gate has rst in its
+enable, so gated control flops see the reset.
+
+From the first edge that samples rst_n low, every ready and valid output is
+low. A transfer on that edge is discarded. After rst_n rises the heap is swept,
+and cmd_ready rises when the sweep ends. A query, packet or burst cut by reset
+is lost. The length table keeps its contents.
+
+The minimum reset length is 4 cycles of clk. It is set by the longest chain
+from rst_n to a control flop behind a clock gate:
+
+- edge 1 samples rst_n low and loads the registered copy,
+- in the low phase of clk after that edge, the latch of every clock gate takes
+  the forced enable (stage gates sit below unit gates, and their latches are
+  open while the unit's gated clock is low, so both tiers take it in the same
+  phase),
+- edge 2 is the first gated edge, and every gated control flop is reset on it.
+
+A gate whose forced enable passes through one register before its latch adds
+one edge to that chain. We allow at most one such register, so the chain is at
+most three edges, and the fourth cycle leaves one cycle of margin. The
+testbench applies resets of exactly 4 cycles.
+
+
+Clocking
+========
+
+clk is the only clock. It is the LPDDR5X-8533 controller clock at 1:8 and is
+shared with the postings decoder.
+
+.. list-table:: Clock
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - mode
+     - period
+     - scan_en
+     - uncertainty setup / hold
+   * - func
+     - 937.5 ps
+     - 0
+     - 28 ps / 8 ps
+   * - shift
+     - 5.0 ns
+     - 1
+     - 28 ps / 8 ps
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, each with 5% OCV
+on extracted parasitics. The port budgets are the specification's limits for
+this block:
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - ports
+     - mode
+     - external delay
+   * - post_* (in and out)
+     - func
+     - 375 ps, the decoder abuts
+   * - cmd_*, res_* (in and out)
+     - func
+     - 470 ps, the NoC port is across the engine row
+   * - rst_n, scan_*
+     - func
+     - 50% of the period
+   * - every port
+     - shift
+     - 40% of 5 ns
+
+Inputs are driven by BUFx2_ASAP7_75t_L (BUFx4_ASAP7_75t_L on clk) and outputs
+load 4 fF. Every input is registered in its first stage and every output comes
+straight from a flop, so 375 ps leaves about 480 ps for the port wire and the
+first flop's setup.
+
+There is one clock tree, entering from the north edge. The register files and
+the length table are clocked from the same tree as the flops, not from a
+separate macro tree. Hold buffers at a macro input go on the short branch of
+the path, not at the pin, because a macro's pin face leaves room for about five
+buffers an input.
+
+
+Clock gating
+============
+
+Clock gates sit in two tiers.
+
+- One unit gate for each lane, the merge, the sum and queue, and the heap.
+  Each is enabled by the unit's registered busy flag and, for the lanes and the
+  sum, by the registered stall flag. A lane whose term is not in the query is
+  gated for the whole query, and so is the FIFO of an unused stream.
+- Stage gates below the unit gates, one per pipeline stage or register group,
+  enabled straight from the previous stage's valid flop.
+
+At least 90% of flops sit behind a gate. Of 7,500 to 8,000 flops, at most
+about 750 may be ungated. Only the reset copy, the port handshake flops and
+part of the command and result logic may be among them. The query registers
+(k, mask, k1+1, idf and bounds, about 310 flops) change only at OPEN, so they
+sit behind a gate enabled by the OPEN payload.
+
+Every gate is a kit ICG cell (ICGx1_ASAP7_75t_L) behind the
+wrapper bse_clock_gate. Its enable includes rst, and its SE pin takes scan_en,
+so every gate is open in shift mode.
+
+
+Scan
+====
+
+The block is full scan. Eight chains of about 1,000 flops each are stitched
+after placement, in placement order. Synthesis maps to plain flops, and SDFH
+scan flops are swapped in after synthesis. scan_in and scan_out are eight bits
+each on the north edge, and scan_out is tied low in the RTL until stitching
+rewires it. scan_en drives the SE pin of every clock gate. One chain load at
+5 ns takes about 5 us.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle whose height is 1.4 times its width, at 56%
+utilization counting macros.
+
+.. list-table:: Outline estimate
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - area
+   * - standard cells, about 48,000 at about 0.11 um2
+     - about 5,500 um2
+   * - 4 x fakeregfile_32x46 (6.08 x 16.8 um)
+     - 409 um2
+   * - 2 x fakeregfile_64x64 (8.36 x 28.0 um)
+     - 468 um2
+   * - 2 x fakeregfile_128x64 (8.36 x 33.6 um)
+     - 562 um2
+   * - fakeram7_256x32 (8.36 x 42.0 um)
+     - 351 um2
+   * - total placed
+     - about 7,290 um2
+   * - core at 56%
+     - about 13,000 um2
+
+A core of 1.4 w^2 = 13,000 um2 gives w = 96 um and a height of 135 um. The
+outline is recomputed from the cell area of the first synthesis and fixed at
+RTL freeze.
+
+Regions
+-------
+
+Regions follow the data flow from west to east and are sized from each unit's
+share of the synthesized cell area (lanes 60%, heap 18%, merge 9%, sum and
+queue 7%, command and result 6%).
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - region
+     - width
+     - contents
+     - estimated density
+   * - west strip
+     - about 12 um
+     - merge, each stream's FIFO beside its pins, the length table at the east
+       side at mid-height
+     - about 52%
+   * - middle
+     - about 45 um
+     - eight lanes as horizontal strips, stream 0 at the north, flowing west
+       to east, with the sum tree and candidate queue at their east end
+     - about 61%
+   * - east
+     - about 40 um
+     - heap macro pairs down the east side, and at the north end the command
+       decoder, the heap flop levels, the root and the result packer
+     - about 51%
+
+The length table is placed MY so that its pin face, which is on the west side
+of the macro in R0, opens east toward the lanes.
+
+Each register-file level's two banks face each other across a channel that
+holds that level's controller (compare, forward register, address mux). The
+west bank is mirrored MY and the east bank is R0, so both pin faces open into
+the channel. The pairs stack down the east side from level 5 at the top to
+level 8 at the south end. Their heights (16.8, 16.8, 28.0 and 33.6 um) add to
+95 um, about 101 um with the channels between them, so the east edge keeps
+about 34 um at its north end for the command and result pins and the logic
+behind them. A pair is about 27 um wide with a 10 um channel.
+
+Macros block M1 to M4 only, so M5 to M7 route over them. Each macro keeps room
+at its pin face for about five hold buffers an input.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - edge
+     - ports
+     - pins
+     - placement
+   * - west
+     - post_*
+     - 344
+     - stream order, stream 0 at the north end, each stream's bits together,
+       about 0.39 um each
+   * - east
+     - cmd_*, res_*
+     - 133
+     - north end of the edge, above the macro stack, within about 34 um
+   * - north
+     - clk, rst_n, scan_en, scan_in, scan_out
+     - 19
+     - clk near the middle of the edge
+
+Layers and power grid
+---------------------
+
+Signals use M1 to M7. M8 and M9 are the chip's grid. The block grid is M1 and
+M2 rails, M5 and M6 straps, and M7 straps that are the block's supply pins,
+where the chip's M8 straps land. Static IR drop is judged from source points
+where the M8 straps cross the M7 pins and stays within 2% per rail, with
+1.5 mW per heap macro and 2 mW for the table.
+
+
+Power workloads
+===============
+
+Power is standard-cell power from the testbench's activity. Three workloads
+are run.
+
+.. list-table:: Workloads
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - workload
+     - content
+     - target
+   * - full load
+     - eight active terms, one document per cycle, every document carries
+       every term
+     - reference
+   * - two-term
+     - two active terms, six lanes gated and isolated, one document per cycle,
+       every document carries both terms
+     - at most 50% of full load
+   * - idle
+     - query open, every stream empty (no posting presented)
+     - at most 15% of full load
+
+Lanes take about 60% of full-load power, so two lanes leave about 15 points and
+the rest of the block must stay under 35 points in the two-term load. The
+gated FIFOs of unused streams and the zero inputs of gated lanes to the sum tree
+provide that. In the idle load the merge waits on empty FIFOs and every unit
+behind it is gated off.
+
+
+Budgets
+=======
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - budget
+   * - setup at SS
+     - about 860 ps for clock-to-Q, logic and setup
+   * - register-file read path
+     - about 700 ps (estimate)
+   * - merge loop
+     - about 460 ps
+   * - cells
+     - about 48,000 placed
+   * - flops
+     - 7,500 to 8,000
+   * - SLVT
+     - at most 25% of cells, LVT for flops and clock buffers
+
+The setup budget is 937.5 ps less 28 ps of uncertainty, which leaves 909.5 ps,
+less 5% OCV on the path, which leaves about 860 ps.
+
+The register-file read path runs from the macro output through the forward
+mux, the 3-way key compare and select, and the next read's address mux to the
+next macro's address pin. The macro's clock-to-Q is 218 ps and its setup 50 ps
+in a typical-only model, and we derate both by 10% to 240 ps and 55 ps. That
+leaves about 405 ps of logic within the 700 ps budget and about 160 ps of the
+860 ps for clock skew and wire. These figures rest on the typical-only SRAM
+model and are estimates.
+
+The merge loop runs from a FIFO head register through one 24-bit compare, the
+AND of seven, the pop and the head mux back to the head register, about
+460 ps. The next-occupancy term of post_ready hangs one gate level after the
+pop and stays within the 400 ps margin.
+
+The root accept test and replacement use flops only (root and level 1) and
+close in one cycle without a macro in the loop.
+
+The SLVT cells, at most 25%, are spent on the three fixed loops (merge pop,
+root accept, register-file read) and the stall flag's fanout to the unit
+gates.
+
+
+Throughput figure
+=================
+
+The sustained workload of the testbench prints ``FIGURE docs_per_cycle``. It is
+the number of documents consumed by the merge divided by the cycles they took,
+over a window that starts once the heap holds k entries and 4k documents have
+been merged, and ends at the last posting. Skipped documents count as
+consumed. The goal is 1.0.
+
+
+Host rules
+==========
+
+Upper bounds
+------------
+
+The bound of term s must be at least the largest term score that the block's
+own truncated arithmetic can give for that term::
+
+   ub_s >= floor(idf_s * ratio(tf_max_s, K_min) / 2^9)
+
+Here tf_max_s is the largest tf among the term's postings (255 if unknown) and
+K_min is the smallest K in the table entries that the query's length codes
+use. The ratio rises with tf and falls with K, so this is the maximum. Bounds
+computed from exact BM25 are not enough because K is truncated down to Q8.8,
+which can raise the block's ratio above the exact one. With a bound below the
+rule, which documents are returned is not defined, since it depends on when
+the root reaches the skip test.
+
+Postings decoder reset
+----------------------
+
+The postings decoder is reset with the engine by the same rst_n and presents
+no posting of an old query after a reset. Postings that wait while post_ready
+is low belong to the next query. The block has no way to tell an old posting
+from a new one, so a decoder that kept presenting the old query's postings
+would have them scored in the next query.
+
+Postings
+--------
+
+Doc IDs are strictly increasing within a stream, every active stream ends with
+a last posting or an end marker, and no posting with doc ID 0xFFFFFF has last
+clear. The outcome of a breach is not defined.
+
+
+Status
+======
+
+The outline is recomputed from the first synthesis, and the RTL is not yet
+frozen.
+
+.. list-table:: Measured against planned
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - planned
+     - measured
+   * - standard cells
+     - about 48,000
+     - not yet measured
+   * - flops
+     - 7,500 to 8,000
+     - not yet measured
+   * - outline
+     - about 96 x 135 um
+     - not yet measured
+   * - docs_per_cycle
+     - 1.0
+     - not yet measured
