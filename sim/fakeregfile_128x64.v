@@ -1,0 +1,51 @@
+module fakeregfile_128x64 (
+  rdata_out,
+  raddr_in,
+  ren_in,
+  wdata_in,
+  waddr_in,
+  wen_in,
+  wmask_in,
+  rclk,
+  wclk
+);
+  parameter BITS = 64;
+  parameter WORD_DEPTH = 128;
+  parameter ADDR_WIDTH = 7;
+
+  output reg [BITS-1:0]   rdata_out;
+  input  [ADDR_WIDTH-1:0] raddr_in;
+  input                   ren_in;
+  input  [BITS-1:0]       wdata_in;
+  input  [ADDR_WIDTH-1:0] waddr_in;
+  input                   wen_in;
+  input  [BITS-1:0]       wmask_in;
+  input                   rclk;
+  input                   wclk;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+  integer index;
+
+  // write port
+  always @(posedge wclk) begin
+    if (wen_in === 1'bx || (wen_in === 1'b1 && ^waddr_in === 1'bx)) begin
+      for (index = 0; index < WORD_DEPTH; index = index + 1)
+        mem[index] <= {BITS{1'bx}};
+    end else if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read port
+  // Both clocks are assumed to share one edge: a read of the word written on
+  // that edge, or a cycle without ren_in, returns unknown data.
+  always @(posedge rclk) begin
+    if (ren_in !== 1'b1)
+      rdata_out <= {BITS{1'bx}};
+    else if (wen_in !== 1'b0 && waddr_in == raddr_in)
+      rdata_out <= {BITS{1'bx}};
+    else
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
