@@ -1,0 +1,73 @@
+# MODE
+# MODE is func or shift. The flow times func; signoff sets it for each of its modes.
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+set period [dict get {func 937.5 shift 5000.0} $mode]
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The register files and the length table have a typical view only, so they get twice the margin.
+set macro_cells [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64 */fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late -cell_delay 1.10 $macro_cells
+
+# TEST MODE
+# Scan enable is low in functional operation and high while the chains shift.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set data_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode eq "func"} {
+  # Postings: the decoder abuts on the west edge
+  set post_in [get_ports {post_valid* post_doc* post_tf* post_len* post_last*}]
+  set post_out [get_ports {post_ready*}]
+  set_input_delay {*}$outside -max 375 $post_in
+  set_input_delay {*}$outside -min 0 $post_in
+  set_output_delay {*}$outside -max 375 $post_out
+  set_output_delay {*}$outside -min 0 $post_out
+
+  # Command and result: the NoC port is across the engine row
+  set noc_in [get_ports {cmd_valid cmd_data* res_ready}]
+  set noc_out [get_ports {cmd_ready res_valid res_data* res_last}]
+  set_input_delay {*}$outside -max 470 $noc_in
+  set_input_delay {*}$outside -min 0 $noc_in
+  set_output_delay {*}$outside -max 470 $noc_out
+  set_output_delay {*}$outside -min 0 $noc_out
+
+  # Reset and scan: half the period
+  set half [expr {0.5 * $period}]
+  set control_in [get_ports {rst_n scan_en scan_in*}]
+  set control_out [get_ports {scan_out*}]
+  set_input_delay {*}$outside -max $half $control_in
+  set_input_delay {*}$outside -min 0 $control_in
+  set_output_delay {*}$outside -max $half $control_out
+  set_output_delay {*}$outside -min 0 $control_out
+} else {
+  # Shift: every port gets 40% of the shift period
+  set share [expr {0.4 * $period}]
+  set_input_delay {*}$outside -max $share $data_inputs
+  set_input_delay {*}$outside -min 0 $data_inputs
+  set_output_delay {*}$outside -max $share [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+}

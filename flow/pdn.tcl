@@ -1,0 +1,40 @@
+source flow/platform.tcl
+source flow/settings/floorplan.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/2_2_tapcell.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails under the rows, M5 and M6 straps, and M7 straps that are
+# the block's supply pins for the chip's M8 grid.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default V6 arrays stand 34 nm apart where the rules want 45 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# MACRO GRID
+# Macro supply pins are M4 bars across the whole macro; the core's M5 straps
+# run over the macros (they block M1 to M4 only) and take them by V4 vias.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/2_3_pdn.odb

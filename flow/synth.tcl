@@ -1,0 +1,78 @@
+yosys -import
+source flow/platform.tcl
+source flow/settings/synth.tcl
+
+set build $::env(BUILD_DIR)
+set top $::env(DESIGN_TOP)
+
+# LIBRARIES
+# Liberty of the slow corner is read uncompressed, since abc takes no gzip.
+file mkdir $build/lib
+set synth_libs {}
+foreach vt $synth_vts {
+  foreach lib [cell_libs SS $vt] {
+    set plain $build/lib/[file rootname [file tail $lib]].lib
+    if {[file extension $lib] eq ".gz"} {
+      exec gzip -dc $lib > $plain
+    } else {
+      file copy -force $lib $plain
+    }
+    lappend synth_libs $plain
+  }
+}
+foreach lib $synth_libs {
+  read_liberty -lib $lib
+}
+foreach lib $macro_libs {
+  read_liberty -lib $lib
+}
+
+# ELABORATION
+read_slang --top $top --no-implicit-memories {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# GENERIC SYNTHESIS
+# No adder map and no generic abc pass, so the carry logic reaches the
+# liberty mapping below as plain gates and abc maps it for delay.
+synth -top $top -flatten -noabc
+opt -purge
+
+# REGISTER NAMES
+# Every flop keeps the name of the register bit it holds, so timing reports and
+# scan stitching read in RTL terms.
+splitnets
+opt_clean -purge
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# FLOPS
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+set seq_lib [lsearch -inline -glob $synth_libs *SEQ_[lindex $synth_vts 0]VT*]
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt_clean
+
+# LOGIC
+set liberty_args {}
+foreach lib $synth_libs {
+  lappend liberty_args -liberty $lib
+}
+abc {*}$liberty_args {*}$dont_use_args -D $clock_period_ps
+opt_clean -purge
+
+# CONSTANTS AND BUFFERS
+set first_vt [lindex $synth_vts 0]
+setundef -zero
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$first_vt H -locell TIELOx1_ASAP7_75t_$first_vt L
+insbuf -buf BUFx2_ASAP7_75t_$first_vt A Y
+opt_clean -purge
+check -assert
+
+# REPORTS
+set stat_args $liberty_args
+foreach lib $macro_libs {
+  lappend stat_args -liberty $lib
+}
+tee -o $build/reports/synth_stat.txt stat {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
