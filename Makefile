@@ -122,3 +122,18 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# TESTS
+# The project's test command: model tests, heap unit bench, signoff's
+# function checks, the flow through global placement with the floorplan
+# check and its fault case, and the early constraint check on the placed
+# database.
+SIGNOFF_JOBS ?= 6
+test:
+	python3 -m pytest -q model/test_model.py
+	bash tb/heap/run.sh
+	signoff run signoff/bse.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-fault
+	signoff run signoff/bse.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff/early
+.PHONY: test
