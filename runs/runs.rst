@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with
+5% OCV and 28 ps setup uncertainty; before the clock tree the clocks are
+ideal and parasitics come from placement estimates. Area is standard-cell
+area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - flow before 6a94a21 (LVT-only repair)
+     - detailed placement
+     - -121.8
+     - -135,675
+     - not timed
+     - not routed
+     - not routed
+     - 7,394
+     - `r01 <r01_place_lvt.rst>`_
+   * - r02
+     - 6a94a21
+     - detailed placement
+     - -0.4
+     - -0.4
+     - not timed
+     - not routed
+     - not routed
+     - 7,408
+     - `r02 <r02_place_slvt.rst>`_
