@@ -247,25 +247,31 @@ At most one document leaves the merge per cycle. The stages are:
      - bse_merge
      - 2-entry FIFO per stream, 28 pairwise compares of the head doc IDs, an
        is-minimum flag per stream (AND of seven), pop of the flagged streams
+   * - P
+     - bse_merge
+     - tf per term, present mask and length code registered; bound sum of the
+       present terms in carry-save form
    * - M1
      - bse_merge
-     - tf per term, present mask, length code of the lowest present stream,
-       bound sum, skip test against the root copy, table address registered
+     - final bound add, skip test against the root copy, table address
+       registered
    * - M2 = L0
      - bse_ltable, bse_lane
      - K read and broadcast, tf * k1p1 and tf * 2^8 + K
    * - L1 to L6
      - bse_lane
-     - restoring divider, two quotient bits per stage
+     - restoring divider, two quotient bits per stage (radix 4: 1, 2 and 3
+       times the divisor tried in parallel)
    * - L7, L8
      - bse_lane
-     - idf * ratio, truncated to Q6.13
+     - idf * ratio, carry-save product at L7, final add and truncation to
+       Q6.13 at L8
    * - S0, S1
      - bse_sum
      - adder tree of the eight term scores
    * - A0
      - bse_sum
-     - pre-filter against the root, push into the 8-entry candidate queue
+     - pre-filter against the root, push into the 7-entry candidate queue
    * - H
      - bse_heap
      - accept test and root replacement in one cycle, then sift-down
@@ -293,14 +299,16 @@ Stall
 -----
 
 The only stall is a registered flag set while the candidate queue holds 6 or
-more of its 8 entries. It turns off the unit clock gates of the lanes and of
+more of its 7 entries. It turns off the unit clock gates of the lanes and of
 the sum and holds the merge's pop and the M1 registers, so the pipeline freezes
-in place and no stall enable reaches a stage register. The table address holds
-during the stall, so the SRAM reads the same word again and K is still valid
-when the pipeline moves. The stream FIFOs keep accepting while frozen.
+in place and no stall enable reaches a stage register. The table SRAM's clock
+is gated off during the stall, so its output keeps the K of the document
+frozen at M2. Reading the held M1 address again would return the K of the
+next document, which the lanes would then pair with the frozen one. The stream FIFOs keep accepting while frozen.
 
 Because the flag is registered, one more candidate can enter after the count
-reaches 6, so the queue holds at most 7 and never overflows.
+reaches 6, so the queue holds at most 7 and never overflows. An eighth entry
+would never be used, so the queue has seven.
 
 Root return
 -----------
@@ -323,8 +331,15 @@ Throughput
 While the heap fills, every document passes and the heap's rate of one
 operation per two cycles sets the pace. After the fill, document n passes
 with probability about k/n, so the survivors average fewer than one in two
-documents and the merge issues one document per cycle. The 8-entry queue
-absorbs bursts of survivors.
+documents and the merge issues one document per cycle. The queue absorbs
+short bursts of survivors. A burst of 16 survivors in a row, arriving at one
+per cycle against one heap operation per two cycles, leaves about 8 entries
+to hold and stalls the pipeline for a few cycles; the review's burst case
+runs at 0.90 documents per cycle for that reason.
+
+The merge has one register stage (P) between the pop and M1, because the
+bound sum and the skip compare did not fit behind the pop in one cycle. The
+root copy still decides the skip 3 cycles after the root is written.
 
 
 Heap
@@ -808,8 +823,8 @@ clear. The outcome of a breach is not defined.
 Status
 ======
 
-The outline is recomputed from the first synthesis, and the RTL is not yet
-frozen.
+RTL is not frozen. The figures below come from the first synthesis and
+placement (run r02 in ``runs/``), with the RTL of commit ff84f66.
 
 .. list-table:: Measured against planned
    :header-rows: 1
@@ -820,13 +835,27 @@ frozen.
      - measured
    * - standard cells
      - about 48,000
-     - not yet measured
+     - 46,797 synthesized, 51,170 placed
    * - flops
      - 7,500 to 8,000
-     - not yet measured
-   * - outline
+     - 7,078
+   * - clock gates
+     - two tiers
+     - 154
+   * - standard-cell area after the scan swap
+     - about 5,500 um2
+     - 7,000 um2
+   * - core
      - about 96 x 135 um
-     - not yet measured
+     - 105.57 x 148.77 um (56.0% at the floorplan)
    * - docs_per_cycle
      - 1.0
-     - not yet measured
+     - 1.0000
+
+HEAP_FLOP_LEVELS stays at 5. At 6, the heap alone grows from about 10,900
+to 15,700 cells (trial synthesis of the heap), which would take the block to
+about 52,000 synthesized cells, further from the planned 48,000.
+
+The outline follows from the area after the scan swap, since the swap adds
+about 10% of area: (7,000.4 + 1,789.6) / 0.56 = 15,697 um2 of core, with
+height 1.4 times width.
