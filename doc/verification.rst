@@ -27,14 +27,16 @@ Testbench runs
      - query open and streams empty for 2,000 cycles, then end markers and
        CLOSE
    * - ties
-     - equal scores, equal doc IDs on all eight streams (DR-10), tf 0
+     - equal scores, equal doc IDs on all eight streams (DR-10), tf 0, and
+       the lowest-stream length-code case with posting gaps per stream
    * - k_limits
      - k = 1 with all bounds at their maximum (DR-9), k = 511, exactly 32
        results, no results
    * - empty_streams
      - empty streams whose end markers carry tf 255 (DR-3)
    * - backpressure
-     - random gaps on every port with fixed seeds
+     - random gaps on every port with fixed seeds, and a result receiver
+       that waits for res_valid before raising res_ready
    * - errors
      - every command error, each followed by a query whose final burst
        carries the error bit (DR-5, DR-6)
@@ -44,50 +46,60 @@ Testbench runs
        (DR-6, DR-8)
    * - review
      - the review's directed cases (DR-2, DR-4, DR-9, DR-10, the tight
-       bound)
+       bound) and the large bound-sum case
 
 Results
 =======
 
-With the RTL of commit ff84f66, all ten runs pass under signoff's bench
-check (33 s). Coverage reaches the 90% bars for lines and branches. The
-mutant check passes its bars (26 of 30 and 14 of 20), with these
-survivors, which are open until a better test catches them or a reason
-shows that no port sequence can:
+All ten runs pass under signoff's bench check. Coverage reaches 100% of
+lines and 99.4% of branches (the one branch left is an ``else`` in
+``bse_cmd.sv`` at line 320). The mutant check draws 30 mutants over all
+modules and 20 more in control logic; the benches catch 28 and 18, against
+bars of 26 and 14.
+
+Three survivors of the first mutant run were caught by better tests:
 
 .. list-table::
    :header-rows: 1
 
-   * - Place
-     - Mutant
-     - Status
-   * - ``bse_heap.sv`` line 91
-     - ``root_key[32]`` stuck at 0 in the DRAINED compare
-     - open
-   * - ``bse_merge.sv`` line 273
-     - ``bound_sum[21]`` inverted
-     - open, no case has bound sums of 2^21 or more with a high root
-   * - ``bse_merge.sv`` line 144
-     - stream 6's length-code load condition stuck at 1
-     - open
-   * - ``bse_divider.sv`` line 74
-     - a divider stage gate enable stuck at 1
-     - open
-   * - ``bse_heap.sv`` line 91
-     - ``root_drained`` stuck at 1
-     - open
-   * - ``bse_heap.sv`` line 62
-     - ``busy_q`` stuck at 1
-     - open
-   * - ``bse_result.sv`` line 126
-     - the output load condition ignores ``res_valid``
-     - open, the bench's receiver never waits for valid before ready
+   * - Mutant
+     - Test that catches it
+   * - ``bse_merge.sv`` line 273, ``bound_sum[21]`` inverted
+     - case ``bound_sum`` in the review run: eight terms with bound sums
+       near 0x2C0000 and a root just below the best scores, so a bound sum
+       short by 2^21 skips all of the top four
+   * - ``bse_merge.sv`` line 144, a stream's length-code load condition
+       stuck at 1
+     - case ``lowest_stream`` in the ties run, played with posting gaps on
+       each stream in turn, so each stream is often the lowest present
+       stream with one entry in its FIFO, and every posting has its own
+       length code
+   * - ``bse_result.sv`` line 126, the output register loads only when
+       ``res_ready`` is high
+     - a result receiver in the backpressure run that holds ``res_ready``
+       low until it sees ``res_valid``, as a legal receiver may; the
+       mutant deadlocks and the watchdog fails the run
 
-The DR-4 burst case (bursts of 16 survivors at a 25% average pass rate)
-runs at 0.9014 documents per cycle. The candidate queue holds 7 entries and
-stalls at 6, so a burst of 16 survivors, arriving at one per cycle against
-one heap insert per two cycles, fills it. The sustained workload, where
-survivors are spread, runs at 1.0000.
+Four survivors change no output under any legal port sequence:
+
+- ``bse_heap.sv`` line 91, ``root_key[32]`` stuck at 0 in the DRAINED
+  compare. The compare differs only for a root equal to DRAINED except bit
+  32, which needs a score of 0x3FFEFF, above the largest reachable score
+  0x3FEFC0.
+- ``bse_heap.sv`` line 91, ``root_drained`` stuck at 1. It stops
+  ``live_count`` from counting down during a drain, but the result unit
+  reads ``live_count`` only when the drain starts, and every path from the
+  drain to the next CLOSE passes through a sweep or a reset, which clear it.
+- ``bse_heap.sv`` line 62, ``busy_q`` stuck at 1. The heap's unit clock
+  then runs all the time and a request after an idle spell is taken one
+  cycle earlier. Every transfer carries the same data in the same order;
+  the interface leaves that latency free. The cost is idle clock power.
+- ``bse_divider.sv`` line 74, a divider stage's gate enable stuck at 1. The
+  stage's data registers also load when its input is not valid, and the
+  next stage reads them only after a valid load, so no output changes.
+
+Each new test was seen to fail on a hand-made copy of the RTL with the
+mutant in place, built with the same Verilator command as ``tb/run.sh``.
 
 Not run yet: gate-level simulation, the scan shift simulation, and the
 four-state simulation after reset.

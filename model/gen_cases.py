@@ -1,5 +1,6 @@
 # Usage: python3 model/gen_cases.py  (rewrites tests/cases/ from fixed seeds and checks every case by replay)
 
+import heapq
 import random
 import shutil
 import sys
@@ -10,9 +11,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from bse_model import (  # noqa: E402
-    STREAMS, TERM_MASK, Engine, Posting, Query, bound_floor, close_word, end_marker, filter_statistics,
-    make_key, document_score, open_packet, open_header, open_payload, payload_word, table_header,
-    table_packet, table_payload, term, unpack_posting,
+    KEY_EMPTY, STREAMS, TERM_MASK, Engine, Posting, Query, bound_floor, close_word, end_marker,
+    filter_statistics, make_key, document_score, open_packet, open_header, open_payload, payload_word,
+    table_header, table_packet, table_payload, term, top_keys, unpack_posting,
 )
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -22,7 +23,8 @@ FORMAT_VERSION = 1
 NO_WINDOW = 0xFFFFFFFF
 
 LIMITS = {"cmd": 4096, "post": 8192, "expect": 2048, "pre_cmd": 1024, "pre_post": 1024,
-          "pre_expect": 1024, "cut": 256}
+          "pre_expect": 1024, "cut": 256, "names": 64}
+NAME_BYTES = 16
 
 K1P1 = 563  # k1 = 1.2
 
@@ -145,8 +147,8 @@ class Case:
             query.bound[s] = min(TERM_MASK, floors[s] + extra)
 
     def query(self, k, mask, documents=None, per_stream=None, idf=None, bounds=None, margin=0, k1p1=K1P1,
-              junk=0, close=True, endings=None, marker=(0, 0)):
-        """Open, feed and close one query; returns the Query."""
+              junk=0, close=True, endings=None, marker=(0, 0), name=""):
+        """Open, feed and close one query; returns the Query. The name is printed by the testbench."""
         if per_stream is None:
             per_stream = stream_postings(documents or [], mask, endings, marker)
         query = Query(k, mask, k1p1)
@@ -161,6 +163,7 @@ class Case:
         self.send(open_packet(query, junk))
         if close:
             self.send([close_word(junk)])
+            self.engine.queries[-1]["name"] = name
         return query
 
     def reset_here(self, cut=(), minimum=None):
@@ -215,8 +218,10 @@ def write_case(case):
     meta[27] = max((q["query"].k for q in queries), default=0)
     meta[28] = case.minimum_pre if case.pre else 0
 
+    names = [q.get("name", "") for q in main_queries]
+
     checks = [("cmd", len(main.cmd)), ("expect", len(main.beats)), ("pre_cmd", len(pre.cmd)),
-              ("pre_expect", len(pre.beats)), ("cut", len(case.cut))]
+              ("pre_expect", len(pre.beats)), ("cut", len(case.cut)), ("names", len(names))]
     checks += [("post", len(stream)) for stream in main.streams] + [("pre_post", len(stream)) for stream in pre.streams]
     for kind, count in checks:
         if count > LIMITS[kind]:
@@ -228,10 +233,19 @@ def write_case(case):
     write_hex(folder / "pre_cmd.hex", pre.cmd, 16)
     write_hex(folder / "pre_expect.hex", pre.beats, 16)
     write_hex(folder / "cut.hex", case.cut, 16)
+    write_hex(folder / "names.hex", [name_word(name) for name in names], 2 * NAME_BYTES)
     for s in range(STREAMS):
         write_hex(folder / f"post_{s}.hex", [p.word() for p in main.streams[s]], 11)
         write_hex(folder / f"pre_post_{s}.hex", [p.word() for p in pre.streams[s]], 11)
     return meta
+
+
+def name_word(name):
+    """A query name as ASCII, right-aligned in 16 bytes, so that leading zero bytes are dropped."""
+    text = name.encode("ascii")
+    if len(text) > NAME_BYTES:
+        raise SystemExit(f"query name {name} longer than {NAME_BYTES} characters")
+    return int.from_bytes(text, "big")
 
 
 def count_closes(case):
@@ -268,6 +282,8 @@ def replay(folder, cut_point):
         raise SystemExit(f"{folder.name}: postings left after the last query: {engine.unconsumed()}")
     if engine.state != "IDLE" or engine.error or engine.packet is not None:
         raise SystemExit(f"{folder.name}: case does not end idle with the error flag clear")
+    if len(read_hex(folder / "names.hex", meta[11])) != meta[11]:
+        raise SystemExit(f"{folder.name}: names.hex does not name every query")
     return meta
 
 
@@ -502,15 +518,15 @@ def case_review():
     assert bounds[3] < scores[0]
     print(f"  review stale root scores (fill, candidate, late document): {[hex(s) for s in scores]}, "
           f"bound of the late document {bounds[1]:#x}")
-    case.query(3, 0x0F, per_stream=per_stream, idf=idf, bounds=bounds)
+    case.query(3, 0x0F, per_stream=per_stream, idf=idf, bounds=bounds, name="DR-2")
 
     # every bound at its maximum, k 1
     documents = sparse_documents(rng, ascending_docs(rng, 12), 0xFF, density=0.5)
-    case.query(1, 0xFF, documents, bounds=TERM_MASK)
+    case.query(1, 0xFF, documents, bounds=TERM_MASK, name="DR-9")
 
     # equal doc IDs on all eight streams, every document
     documents = uniform_documents(rng, ascending_docs(rng, 40, first=0x1000), 0xFF)
-    case.query(10, 0xFF, documents)
+    case.query(10, 0xFF, documents, name="DR-10")
 
     # tight bound: a document scoring exactly the bound against a root just below it
     case_tight_bound(case)
@@ -528,12 +544,14 @@ def case_review():
         (0x000005, {0: (1, 0), 7: (128, 255)}),
         (0xFFFFFE, {s: (255, 0) for s in range(STREAMS)}),
     ]
-    top = case.query(8, 0xFF, documents, idf={s: 0xFFFF for s in range(STREAMS)}, k1p1=0x3FF)
+    top = case.query(8, 0xFF, documents, idf={s: 0xFFFF for s in range(STREAMS)}, k1p1=0x3FF,
+                     name="table-extremes")
     assert case.engine.queries[-1]["keys"][-1] >> 24 == 0x3FEFC0
     assert all(bound == 0x7FDF8 for bound in top.bound)
-    case.query(8, 0xFF, documents, idf={s: 0xFFFF for s in range(STREAMS)}, k1p1=0x100)
+    case.query(8, 0xFF, documents, idf={s: 0xFFFF for s in range(STREAMS)}, k1p1=0x100, name="table-extremes")
     narrow = [(doc, {s: terms[s] for s in terms if s in (0, 7)}) for doc, terms in documents]
-    case.query(8, 0x81, [entry for entry in narrow if entry[1]], idf={0: 0x0001, 7: 0x0001}, k1p1=0x001)
+    case.query(8, 0x81, [entry for entry in narrow if entry[1]], idf={0: 0x0001, 7: 0x0001}, k1p1=0x001,
+               name="table-extremes")
 
     # stale root again, exact in units of 0x400: with K 0 and k1+1 = 1.0 every term scores 2 idf
     unit = 0x400
@@ -541,7 +559,7 @@ def case_review():
     documents += [(0x14 + i, {5: (1, 0)}) for i in range(48)] + [(0x50, {4: (1, 0)})]
     idf = {0: 5 * unit, 1: 6 * unit, 2: 15 * unit // 2, 3: 50 * unit, 4: 20 * unit, 5: unit}
     bounds = {0: 10 * unit, 1: 12 * unit, 2: 15 * unit, 3: 100 * unit, 4: 50 * unit, 5: 2 * unit}
-    case.query(3, 0x3F, documents, idf=idf, bounds=bounds, k1p1=0x100)
+    case.query(3, 0x3F, documents, idf=idf, bounds=bounds, k1p1=0x100, name="DR-2-exact")
     assert [key >> 24 for key in case.engine.queries[-1]["keys"]] == [15 * unit, 40 * unit, 100 * unit]
 
     case.table()
@@ -574,7 +592,7 @@ def case_tight_bound(case):
     floors = bound_floor(query, per_stream, case.engine.table)
     assert floors[2] == tight
     print(f"  review tight bound {tight:#x}, root score {below:#x}")
-    case.query(4, 0x24, per_stream=per_stream, idf={2: idf_a, 5: idf_b}, bounds=floors)
+    case.query(4, 0x24, per_stream=per_stream, idf={2: idf_a, 5: idf_b}, bounds=floors, name="tight-bound")
     keys = case.engine.queries[-1]["keys"]
     assert [key >> 24 for key in keys] == [below, below, below, tight]
 
@@ -666,9 +684,106 @@ def case_reset_open_cut():
     return case
 
 
+def lost_to_skip(documents, query, table, flip=0):
+    """Top-k keys that an exact-root skip test would drop if it read each bound sum with the bits of flip inverted."""
+    heap = []
+    for entry in documents:
+        key = make_key(document_score(entry, query, table), entry.doc)
+        bound_sum = sum(query.bound[s] for s in query.active() if entry.present >> s & 1) ^ flip
+        root = heap[0] if len(heap) >= query.k else KEY_EMPTY
+        if make_key(bound_sum, entry.doc) <= root:
+            continue
+        if len(heap) < query.k:
+            heapq.heappush(heap, key)
+        elif key > heap[0]:
+            heapq.heapreplace(heap, key)
+    return len(set(top_keys(documents, query, table)) - set(heap))
+
+
+def case_bound_sum():
+    case = Case("bound_sum", 24)
+    rng = case.rng
+    case.table()
+
+    # Eight high terms on every document, so the bound sum has bit 21 set and the root sits far above
+    # the bound sum less 2^21. A skip test that lost bit 21 would skip every document after the fill.
+    k = 4
+    k1p1 = 0x300
+    idf = {s: rng.randint(0xE000, 0xFFFF) for s in range(STREAMS)}
+    documents = []
+    for doc in ascending_docs(rng, 400, first=0x3000):
+        length = rng.randint(0, 12)
+        documents.append((doc, {s: (rng.randint(120, 255), length) for s in range(STREAMS)}))
+    query = case.query(k, 0xFF, documents, idf=idf, k1p1=k1p1, name="bound-sum")
+
+    record = case.engine.queries[-1]
+    bound_sum = sum(query.bound)
+    root = record["keys"][0] >> 24
+    lost = lost_to_skip(record["documents"], query, case.engine.table, 1 << 21)
+    assert bound_sum >> 21 & 1 and root > bound_sum - (1 << 21), (hex(bound_sum), hex(root))
+    assert lost_to_skip(record["documents"], query, case.engine.table) == 0
+    assert lost == k, lost
+    print(f"  bound_sum: bound sum {bound_sum:#x}, final root score {root:#x}, "
+          f"{lost} of the top {k} lost to a bound sum without bit 21")
+    return case
+
+
+def case_lowest_stream():
+    case = Case("lowest_stream", 25)
+    rng = case.rng
+    case.table()
+
+    # Every posting has a length code of its own, different from the previous posting of its stream, and
+    # small tf makes the score follow K closely. k covers every document, so every score is returned.
+    previous_length = [None] * STREAMS
+
+    def posting_length(s):
+        length = rng.randint(0, 255)
+        while length == previous_length[s]:
+            length = rng.randint(0, 255)
+        previous_length[s] = length
+        return length
+
+    def sparse_above(count, lowest_choices, mask):
+        documents = []
+        for doc in ascending_docs(rng, count, first=rng.randint(0x100, 0x8000), gap=4):
+            lowest = rng.choice(lowest_choices)
+            chosen = [lowest] + [s for s in range(lowest + 1, STREAMS) if mask >> s & 1 and rng.random() < 0.5]
+            documents.append((doc, {s: (rng.randint(1, 12), posting_length(s)) for s in chosen}))
+        return documents
+
+    idf = {s: rng.randint(0x4000, 0xB000) for s in range(STREAMS)}
+    queries = [(sparse_above(240, [0, 1, 2, 3, 4, 5, 6, 6, 6, 7, 7, 7], 0xFF), 0xFF, 240),
+               (sparse_above(120, [6, 7], 0xC0), 0xC0, 130)]
+    for documents, mask, k in queries:
+        query = case.query(k, mask, documents, idf=idf, name=f"lowest-stream-{mask:02x}")
+        report_length_sensitivity(case, query)
+    return case
+
+
+def report_length_sensitivity(case, query):
+    """Counts, per lowest present stream, the documents whose score changes with the length code of the
+    stream's previous or next posting, which is what a FIFO head holding the wrong entry's code would give."""
+    record = case.engine.queries[-1]
+    table = case.engine.table
+    postings = case.engine.postings
+    sensitive = [0] * STREAMS
+    for entry in record["documents"]:
+        lowest = (entry.present & -entry.present).bit_length() - 1
+        stream = [p for p in postings[lowest] if not p.is_end_marker]
+        index = next(i for i, p in enumerate(stream) if p.doc == entry.doc)
+        score = document_score(entry, query, table)
+        neighbours = [stream[i].length for i in (index - 1, index + 1) if 0 <= i < len(stream)]
+        if all(document_score(replace(entry, length=length), query, table) != score for length in neighbours):
+            sensitive[lowest] += 1
+    assert len(record["keys"]) == len(record["documents"])
+    assert all(sensitive[s] >= 8 for s in query.active()), sensitive
+    print(f"  {case.name}: documents by lowest stream whose score follows its length code {sensitive}")
+
+
 BUILDERS = [case_workload, case_two_term, case_idle, case_ties, case_k_limits, case_empty_streams, case_errors,
             case_review, case_survivor_bursts, case_random, case_reset_query, case_reset_table_cut,
-            case_reset_open_cut]
+            case_reset_open_cut, case_bound_sum, case_lowest_stream]
 
 README = """These cases are generated by model/gen_cases.py and must not be edited by hand.
 Regenerate them with: python3 model/gen_cases.py
@@ -676,9 +791,12 @@ Regenerate them with: python3 model/gen_cases.py
 
 
 def main():
-    if CASES.exists():
-        shutil.rmtree(CASES)
-    CASES.mkdir(parents=True)
+    # Only the generator's own case folders are replaced; other test inputs in
+    # the same folder are kept.
+    CASES.mkdir(parents=True, exist_ok=True)
+    for folder in CASES.iterdir():
+        if (folder / "meta.hex").is_file():
+            shutil.rmtree(folder)
     (CASES / "README.txt").write_text(README)
     for builder in BUILDERS:
         case = builder()

@@ -10,6 +10,7 @@ module bse_tb;
   localparam int MaxPre      = 1024;
   localparam int MaxCut      = 256;
   localparam int MaxPlays    = 32;
+  localparam int MaxQueries  = 64;
   localparam int MaxCycles   = 400000;  // whole run
   localparam int StallLimit  = 20000;   // cycles without any transfer
   localparam int IdleCycles  = 2000;    // quiet stretch of the idle run
@@ -82,6 +83,8 @@ module bse_tb;
   logic [40:0] main_post [8][$];
   logic [63:0] main_beats [$];
   logic [63:0] cut_words [$];
+  logic [127:0] file_names [MaxQueries];
+  string       query_names [$];      // printed at each OPEN and final burst of the main part
 
   // PLAY LIST
   string test_name;
@@ -92,13 +95,17 @@ module bse_tb;
   int    play_reset_cycles [MaxPlays];
   bit    play_hold_valids [MaxPlays];  // keep offering through the reset
   int    play_post_gap [MaxPlays];     // percent of cycles a stream waits before its next posting
+  logic [7:0] play_gap_streams [MaxPlays];  // streams that take the posting gaps
   int    play_cmd_gap [MaxPlays];
   int    play_ready_pct [MaxPlays];    // percent of cycles with res_ready high
+  bit    play_ready_wait [MaxPlays];   // res_ready rises only after res_valid is seen
   string play_label [MaxPlays];
 
   function automatic void add_play(string name, int post_gap = 0, int cmd_gap = 0, int ready_pct = 100,
-                                   string label = "");
+                                   string label = "", logic [7:0] gap_streams = 8'hFF);
     play_case[play_count] = name;
+    play_gap_streams[play_count] = gap_streams;
+    play_ready_wait[play_count] = 1'b0;
     play_trigger[play_count] = TriggerNone;
     play_trigger_at[play_count] = 0;
     play_reset_cycles[play_count] = 4;
@@ -119,6 +126,12 @@ module bse_tb;
     play_hold_valids[play_count - 1] = hold_valids;
   endfunction
 
+  // A receiver that holds res_ready low until it sees res_valid, then takes one to three beats
+  function automatic void add_waiting_play(string name, int post_gap, int cmd_gap);
+    add_play(name, post_gap, cmd_gap, 100);
+    play_ready_wait[play_count - 1] = 1'b1;
+  endfunction
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.9375;
@@ -128,7 +141,14 @@ module bse_tb;
       "workload":      add_play("workload");
       "two_term":      add_play("two_term");
       "idle":          add_play("idle");
-      "ties":          add_play("ties", 0, 0, 100, "DR-10");
+      "ties": begin
+        add_play("ties", 0, 0, 100, "DR-10");
+        add_play("lowest_stream");
+        add_play("lowest_stream", 40);
+        // gaps on one stream at a time, so its FIFO is often popped holding a single entry
+        for (int s = 0; s < 8; s++)
+          add_play("lowest_stream", 50, 0, 100, "", 8'(1 << s));
+      end
       "k_limits":      add_play("k_limits", 0, 0, 100, "DR-9");
       "empty_streams": add_play("empty_streams", 0, 0, 100, "DR-3");
       "errors":        add_play("errors", 0, 0, 100, "DR-5");
@@ -138,6 +158,8 @@ module bse_tb;
         add_play("random", 10, 60, 15);
         add_play("errors", 20, 40, 50);
         add_play("k_limits", 20, 10, 30);
+        add_waiting_play("random", 20, 20);
+        add_waiting_play("k_limits", 0, 0);
       end
       "resets": begin
         add_reset_play("reset_query", TriggerPosting, 20, 4, 1'b0, "DR-8");
@@ -155,6 +177,7 @@ module bse_tb;
       end
       "review": begin
         add_play("review");
+        add_play("bound_sum", 0, 0, 100, "DR-9");
         add_play("empty_streams", 0, 0, 100, "DR-3");
         add_play("survivor_bursts", 0, 0, 100, "DR-4");
         add_play("errors", 0, 0, 100, "DR-5");
@@ -203,6 +226,7 @@ module bse_tb;
   int     last_doc_count = 0;
   int     resets_done = 0;
   int     plays_passed = 0;
+  int     ready_left = 0;          // cycles of res_ready left for a waiting receiver
 
   logic [63:0] cmd_queue [$];
   logic [40:0] post_queue [8][$];
@@ -268,6 +292,28 @@ module bse_tb;
       fail($sformatf("%s holds fewer than %0d lines", path, count));
   endtask
 
+  // Query names are ASCII, right-aligned in 16 bytes; zero bytes are padding
+  task automatic read_names(string path, int count);
+    string text;
+    query_names.delete();
+    if (count > MaxQueries)
+      fail($sformatf("%s: %0d queries, beyond the bench's arrays", path, count));
+    if (count == 0)
+      return;
+    for (int i = 0; i < count; i++)
+      file_names[i] = '1;
+    $readmemh(path, file_names, 0, count - 1);
+    for (int i = 0; i < count; i++) begin
+      if (file_names[i] === '1)
+        fail($sformatf("%s holds fewer than %0d lines", path, count));
+      text = "";
+      for (int b = 15; b >= 0; b--)
+        if (file_names[i][8 * b +: 8] != 8'h00)
+          text = $sformatf("%s%c", text, file_names[i][8 * b +: 8]);
+      query_names.push_back(text);
+    end
+  endtask
+
   task automatic load_case(string name);
     string folder;
     logic [63:0] words [$];
@@ -296,7 +342,8 @@ module bse_tb;
     main_beats = words;
     expected_queries = meta[11];
     if (name == "review" && expected_queries != 9)
-      fail($sformatf("the review case holds %0d queries; the bench names 9", expected_queries));
+      fail($sformatf("the review case holds %0d queries; the review run expects 9", expected_queries));
+    read_names({folder, "names.hex"}, expected_queries);
 
     // pre part and cut packet of a reset case
     cmd_queue.delete();
@@ -372,13 +419,11 @@ module bse_tb;
     phase = PhaseMain;
   endtask
 
-  // Queries of the review case, in the order in which the generator writes them
+  // Every query that opens in the main part also returns its final burst, so both count in the same order
   function automatic string query_name(int query);
-    string names [9] = '{"DR-2", "DR-9", "DR-10", "tight-bound", "table-extremes", "table-extremes",
-                         "table-extremes", "DR-2-exact", ""};
-    if (play_case[play] != "review" || query >= 9)
+    if (query >= query_names.size())
       return "";
-    return names[query];
+    return query_names[query];
   endfunction
 
   task automatic report_play();
@@ -681,7 +726,8 @@ module bse_tb;
           post_valid[s] <= 1'b0;
       end else if (!post_valid[s] || post_fire[s] || releasing) begin
         post_random[s] = next_random(post_random[s]);
-        if (post_queue[s].size() > 0 && (post_random[s] % 100) >= play_post_gap[play]) begin
+        if (post_queue[s].size() > 0
+            && (!play_gap_streams[play][s] || (post_random[s] % 100) >= play_post_gap[play])) begin
           post_valid[s] <= 1'b1;
           post_doc[24 * s +: 24] <= post_queue[s][0][23:0];
           post_tf[8 * s +: 8] <= post_queue[s][0][31:24];
@@ -694,7 +740,18 @@ module bse_tb;
     end
 
     res_random = next_random(res_random);
-    res_ready <= (play < 0) || ((res_random % 100) < play_ready_pct[play]);
+    if (play >= 0 && play_ready_wait[play]) begin
+      if (res_ready && ready_left > 1) begin
+        ready_left--;
+      end else if (res_ready) begin
+        res_ready <= 1'b0;
+      end else if (rst_n && res_valid) begin
+        res_ready <= 1'b1;
+        ready_left = 1 + res_random % 3;
+      end
+    end else begin
+      res_ready <= (play < 0) || ((res_random % 100) < play_ready_pct[play]);
+    end
 
     last_rst_n = rst_n;
   end

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 tests=(workload two_term idle ties k_limits empty_streams backpressure errors resets review)
 if [ $# -gt 0 ]; then
   tests=("$@")
