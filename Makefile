@@ -15,12 +15,16 @@ OPENROAD := openroad -exit -no_init
 SDC := flow/constraints/bse.sdc
 PLATFORM := flow/platform.tcl
 
-.PHONY: synth scan floorplan place report image ci-flow check-floorplan check-floorplan-fault early clean-flow FORCE
+.PHONY: synth scan floorplan place cts route final gds signoff report image ci-flow check-floorplan check-floorplan-fault early clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/1_scan.odb
 floorplan: $(BUILD)/2_3_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/place_timing.txt $(BUILD)/place.png
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_2_route.odb $(BUILD)/congestion.png
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds $(BUILD)/route.png
 report: $(BUILD)/reports/place_timing.txt
 image: $(BUILD)/place.png
 
@@ -72,10 +76,14 @@ $(BUILD)/pdn.sha256: $(BUILD)/2_2_tapcell.odb FORCE
 $(BUILD)/2_3_pdn.odb: $(BUILD)/pdn.sha256
 	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
+# SCAN CHAINS
+# flow/global_place.tcl sources the stitching script after global placement.
+export SCAN_STITCH_TCL := flow/scan_stitch.tcl
+
 # PLACEMENT
 PLACE_SETTINGS := $(PLATFORM) $(SDC) flow/settings/synth.tcl flow/settings/place.tcl
 $(BUILD)/global_place.sha256: $(BUILD)/2_3_pdn.odb FORCE
-	$(call stamp,$< flow/global_place.tcl $(PLACE_SETTINGS))
+	$(call stamp,$< flow/global_place.tcl $(SCAN_STITCH_TCL) $(PLACE_SETTINGS))
 $(BUILD)/3_1_global_place.odb: $(BUILD)/global_place.sha256
 	$(call stage,global_place,$(OPENROAD) flow/global_place.tcl)
 
@@ -83,6 +91,128 @@ $(BUILD)/detail_place.sha256: $(BUILD)/3_1_global_place.odb FORCE
 	$(call stamp,$< flow/detail_place.tcl $(PLACE_SETTINGS))
 $(BUILD)/3_place.odb: $(BUILD)/detail_place.sha256
 	$(call stage,detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+# CLOCK TREE
+CTS_SETTINGS := $(PLACE_SETTINGS) flow/corners.tcl flow/settings/cts.tcl
+$(BUILD)/cts.sha256: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(CTS_SETTINGS))
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sha256
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+	@grep "^cts: final" $(BUILD)/logs/cts.log
+
+# ROUTING
+ROUTE_SETTINGS := $(CTS_SETTINGS) flow/settings/route.tcl
+$(BUILD)/global_route.sha256: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$< flow/global_route.tcl $(ROUTE_SETTINGS))
+$(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.sha256
+	$(call stage,global_route,$(OPENROAD) flow/global_route.tcl)
+	@grep "^global_route: final" $(BUILD)/logs/global_route.log
+
+$(BUILD)/congestion.sha256: $(BUILD)/5_1_global_route.odb FORCE
+	$(call stamp,$< $(BUILD)/5_1_route.guide flow/route_images.py flow/settings/route.tcl)
+$(BUILD)/congestion.png: $(BUILD)/congestion.sha256
+	$(call stage,congestion_image,$(PYTHON_EXE) flow/route_images.py congestion $(BUILD)/5_1_route.guide $@ \
+	  $$(sed -n 's/^set routing_layer_adjustment //p' flow/settings/route.tcl))
+
+$(BUILD)/detail_route.sha256: $(BUILD)/5_1_global_route.odb FORCE
+	$(call stamp,$< flow/detail_route.tcl $(ROUTE_SETTINGS))
+$(BUILD)/5_2_route.odb: $(BUILD)/detail_route.sha256
+	$(call stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
+	@grep "^detail_route:" $(BUILD)/logs/detail_route.log
+
+# FILL AND FINAL VIEWS
+$(BUILD)/final.sha256: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< flow/final.tcl $(ROUTE_SETTINGS))
+$(BUILD)/6_final.odb: $(BUILD)/final.sha256
+	$(call stage,final,$(OPENROAD) flow/final.tcl)
+	@grep "^final:" $(BUILD)/logs/final.log
+
+# The cells stay instances of the kit's layouts, through the platform's layer map.
+$(BUILD)/gds.sha256: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$< $(BUILD)/6_final.def flow/stream_gds.py)
+$(BUILD)/6_final.gds: $(BUILD)/gds.sha256
+	$(call stage,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $@ $(DESIGN))
+
+$(BUILD)/route_image.sha256: $(BUILD)/6_final.gds FORCE
+	$(call stamp,$< flow/route_images.py)
+$(BUILD)/route.png: $(BUILD)/route_image.sha256
+	$(call stage,route_image,$(PYTHON_EXE) flow/route_images.py routed $(BUILD)/6_final.gds $@)
+
+# SIGN-OFF
+# Every check of the signoff command on the final layout, then the
+# project's own checks, each a make target. Both run even when the first fails.
+OWN_CHECKS :=
+
+# OWN CHECKS
+# Each prints one figure line and exits non-zero on a miss.
+OWN_ODB ?= $(BUILD)/6_final.odb
+OWN_CHECKS += check-four-state check-slvt check-gated check-scan-chains check-scan-shift
+.PHONY: check-four-state check-slvt check-gated check-scan-chains check-scan-shift
+
+check-four-state:
+	FOUR_STATE_BUILD=$(BUILD)/four_state scripts/four_state_sim.sh
+
+check-slvt:
+	CHECK_ODB=$(OWN_ODB) $(OPENROAD) scripts/slvt_share.tcl
+
+check-gated:
+	CHECK_ODB=$(OWN_ODB) $(OPENROAD) scripts/gated_share.tcl
+
+check-scan-chains:
+	CHECK_ODB=$(OWN_ODB) $(OPENROAD) scripts/scan_chain_check.tcl
+
+check-scan-shift:
+	SCAN_SIM_BUILD=$(BUILD)/scan_sim scripts/scan_shift_sim.sh $(OWN_ODB)
+
+# FAULT CASES
+# Every own check must reject its bad input from tests/cases/, and by its figure.
+OWN_FAULTS := check-four-state-fault check-slvt-fault check-gated-fault check-scan-chains-fault check-scan-shift-fault
+.PHONY: $(OWN_FAULTS)
+
+check-four-state-fault:
+	@mkdir -p $(BUILD)/logs
+	! FOUR_STATE_BUILD=$(BUILD)/four_state_fault scripts/four_state_sim.sh tests/cases/four_state_short_reset.args \
+	  > $(BUILD)/logs/four_state_fault.log 2>&1
+	grep -q "^four_state_unknown_cycles [1-9][0-9]* of .* FAIL" $(BUILD)/logs/four_state_fault.log
+	@echo "check-four-state-fault: the short reset was rejected"
+
+check-slvt-fault:
+	@mkdir -p $(BUILD)/logs
+	FAULT_IN=$(OWN_ODB) FAULT_OUT=$(BUILD)/fault_slvt.odb $(OPENROAD) tests/cases/slvt_every_cell.tcl > $(BUILD)/logs/slvt_fault.log 2>&1
+	! CHECK_ODB=$(BUILD)/fault_slvt.odb $(OPENROAD) scripts/slvt_share.tcl >> $(BUILD)/logs/slvt_fault.log 2>&1
+	grep -q "^slvt_share_pct [0-9.]* limit 25 FAIL" $(BUILD)/logs/slvt_fault.log
+	@echo "check-slvt-fault: the all-SLVT database was rejected"
+
+check-gated-fault:
+	@mkdir -p $(BUILD)/logs
+	FAULT_IN=$(OWN_ODB) FAULT_OUT=$(BUILD)/fault_gated.odb $(OPENROAD) tests/cases/clock_gates_bypassed.tcl > $(BUILD)/logs/gated_fault.log 2>&1
+	! CHECK_ODB=$(BUILD)/fault_gated.odb $(OPENROAD) scripts/gated_share.tcl >> $(BUILD)/logs/gated_fault.log 2>&1
+	grep -q "^gated_share_pct [0-9.]* limit 90 FAIL" $(BUILD)/logs/gated_fault.log
+	@echo "check-gated-fault: the database with bypassed clock gates was rejected"
+
+check-scan-chains-fault:
+	@mkdir -p $(BUILD)/logs
+	FAULT_IN=$(OWN_ODB) FAULT_OUT=$(BUILD)/fault_chain.odb $(OPENROAD) tests/cases/scan_flop_dropped.tcl > $(BUILD)/logs/scan_chains_fault.log 2>&1
+	! CHECK_ODB=$(BUILD)/fault_chain.odb $(OPENROAD) scripts/scan_chain_check.tcl >> $(BUILD)/logs/scan_chains_fault.log 2>&1
+	grep -q "^scan_chains 8 flops [0-9]* of [0-9]* .* FAIL" $(BUILD)/logs/scan_chains_fault.log
+	grep -q "1 flops on no chain" $(BUILD)/logs/scan_chains_fault.log
+	@echo "check-scan-chains-fault: the chain without one flop was rejected"
+
+check-scan-shift-fault:
+	@mkdir -p $(BUILD)/logs
+	FAULT_IN=$(OWN_ODB) FAULT_OUT=$(BUILD)/fault_scan_enable.odb $(OPENROAD) tests/cases/scan_enable_tied_low.tcl > $(BUILD)/logs/scan_shift_fault.log 2>&1
+	! SCAN_SIM_BUILD=$(BUILD)/scan_sim_fault scripts/scan_shift_sim.sh $(BUILD)/fault_scan_enable.odb >> $(BUILD)/logs/scan_shift_fault.log 2>&1
+	grep -q "^scan_chains 8 .* PASS" $(BUILD)/logs/scan_shift_fault.log
+	grep -q "^scan_shift_mismatches [1-9][0-9]* .* FAIL" $(BUILD)/logs/scan_shift_fault.log
+	@echo "check-scan-shift-fault: the flop with its scan enable tied low was caught in simulation"
+OWN_CHECKS += $(OWN_FAULTS)
+
+SIGNOFF_THREADS := 8
+signoff: $(BUILD)/6_final.gds $(BUILD)/route.png $(BUILD)/congestion.png
+	@status=0; \
+	signoff run signoff/bse.toml -j $(SIGNOFF_THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # REPORTS AND PICTURE
 $(BUILD)/report.sha256: $(BUILD)/3_place.odb FORCE
@@ -132,6 +262,7 @@ SIGNOFF_JOBS ?= 6
 test:
 	python3 -m pytest -q model/test_model.py
 	bash tb/heap/run.sh
+	$(MAKE) check-four-state check-four-state-fault
 	signoff run signoff/bse.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-fault

@@ -49,12 +49,12 @@ again in the same way, which gave SR-1 to SR-3. Bench runs are named by their
        at a 25% average pass rate already cost a cycle, so the merge fell
        below one document per cycle.
      - high
-     - One registered stall flag, set at 6 entries of the candidate queue
-       (which then holds at most 7), turns off the unit gates of lanes and
+     - One registered stall flag, set at 11 entries of the candidate queue
+       (which then holds at most 12), turns off the unit gates of lanes and
        sum. The throughput condition and the window of the figure are
        defined.
      - +test=workload (1.0000); +test=review plays the 16-survivor bursts,
-       which run at 0.90, an open item
+       which run at 1.0000
    * - DR-5
      - A TABLE sent during a query waited for the query to end and blocked
        the CLOSE behind it for good. OPEN, OPEN, CLOSE and a CLOSE after reset

@@ -57,7 +57,7 @@ Sum and accept
 
 An adder tree sums the eight term scores into the 22-bit document score. A
 pre-filter keeps a document only when its key ``{score, ~doc}`` is above the
-current root, and the survivors enter an 8-entry candidate queue. The heap then
+current root, and the survivors enter a 12-entry candidate queue. The heap then
 makes the final accept test (key strictly above the root) and replaces the root
 in the same cycle.
 
@@ -271,7 +271,7 @@ At most one document leaves the merge per cycle. The stages are:
      - adder tree of the eight term scores
    * - A0
      - bse_sum
-     - pre-filter against the root, push into the 7-entry candidate queue
+     - pre-filter against the root, push into the 12-entry candidate queue
    * - H
      - bse_heap
      - accept test and root replacement in one cycle, then sift-down
@@ -298,8 +298,8 @@ that runs dry therefore stops the merge until its next posting arrives.
 Stall
 -----
 
-The only stall is a registered flag set while the candidate queue holds 6 or
-more of its 7 entries. It turns off the unit clock gates of the lanes and of
+The only stall is a registered flag set while the candidate queue holds 11 or
+more of its 12 entries. It turns off the unit clock gates of the lanes and of
 the sum and holds the merge's pop and the M1 registers, so the pipeline freezes
 in place and no stall enable reaches a stage register. The table SRAM's clock
 is gated off during the stall, so its output keeps the K of the document
@@ -307,8 +307,8 @@ frozen at M2. Reading the held M1 address again would return the K of the
 next document, which the lanes would then pair with the frozen one. The stream FIFOs keep accepting while frozen.
 
 Because the flag is registered, one more candidate can enter after the count
-reaches 6, so the queue holds at most 7 and never overflows. An eighth entry
-would never be used, so the queue has seven.
+reaches 11, so the queue holds at most 12 and never overflows. A thirteenth
+entry would never be used, so the queue has twelve.
 
 Root return
 -----------
@@ -332,10 +332,13 @@ While the heap fills, every document passes and the heap's rate of one
 operation per two cycles sets the pace. After the fill, document n passes
 with probability about k/n, so the survivors average fewer than one in two
 documents and the merge issues one document per cycle. The queue absorbs
-short bursts of survivors. A burst of 16 survivors in a row, arriving at one
-per cycle against one heap operation per two cycles, leaves about 8 entries
-to hold and stalls the pipeline for a few cycles; the review's burst case
-runs at 0.90 documents per cycle for that reason.
+bursts of survivors without a stall. A burst of 16 survivors in a row arrives
+at one per cycle, and the heap takes one every second cycle, the first a cycle
+late because its unit clock wakes from idle. The queue therefore holds
+16 - 7 = 9 entries after the burst's last survivor. The burst must not reach
+the stall level, so the level is 10 plus one entry of margin, which gives 11,
+and the registered flag adds one entry to make 12. The review's burst case
+runs at one document per cycle.
 
 The merge has one register stage (P) between the pop and M1, because the
 bound sum and the skip compare did not fit behind the pop in one cycle. The

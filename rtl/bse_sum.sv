@@ -16,8 +16,9 @@ module bse_sum (
 
   // Register stages from the M1 registers to the lanes' term_score
   localparam int LANE_LATENCY = 10;
-  localparam int QUEUE_DEPTH = 7;
-  localparam int STALL_LEVEL = 6;
+  localparam int QUEUE_DEPTH = 12;
+  localparam int STALL_LEVEL = 11;
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
   logic                    sum_clk;
   logic                    busy;
@@ -41,8 +42,8 @@ module bse_sum (
   logic                    pop;
 
   logic                    queue_clk;
-  logic [2:0]              queue_count;
-  logic [2:0]              write_position;
+  logic [COUNT_WIDTH-1:0]  queue_count;
+  logic [COUNT_WIDTH-1:0]  write_position;
   logic [45:0]             queue_key [0:QUEUE_DEPTH-1];
 
   // UNIT GATE
@@ -146,11 +147,15 @@ module bse_sum (
 
   // CANDIDATE QUEUE
 
-  // Entry 0 is the head and feeds the heap from a flop. With the stall flag
-  // registered from the count, at most seven entries are ever occupied.
-  assign insert_valid = (queue_count != 3'd0);
+  // Entry 0 is the head and feeds the heap from a flop. A burst of 16
+  // survivors peaks at 9 entries, because the heap takes one every second
+  // cycle and the first one a cycle late as it wakes. Such a burst must not
+  // reach the stall level, so the level is that peak plus one, plus one entry
+  // of margin (11). The registered flag lets one more candidate in after
+  // that, so the queue has 12 entries.
+  assign insert_valid = (queue_count != '0);
   assign insert_key = queue_key[0];
-  assign write_position = pop ? queue_count - 3'd1 : queue_count;
+  assign write_position = pop ? queue_count - COUNT_WIDTH'(1) : queue_count;
 
   bse_clock_gate u_queue_gate (
     .clk        (clk),
@@ -161,11 +166,11 @@ module bse_sum (
 
   always_ff @(posedge queue_clk) begin
     if (rst) begin
-      queue_count <= 3'd0;
+      queue_count <= '0;
       stall <= 1'b0;
     end else begin
-      queue_count <= queue_count + 3'(push) - 3'(pop);
-      stall <= (queue_count >= 3'(STALL_LEVEL));
+      queue_count <= queue_count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+      stall <= (queue_count >= COUNT_WIDTH'(STALL_LEVEL));
     end
   end
 
@@ -175,10 +180,10 @@ module bse_sum (
     logic        shift_here;
     logic [45:0] key_q;
 
-    assign write_here = push & (write_position == 3'(i));
+    assign write_here = push & (write_position == COUNT_WIDTH'(i));
 
     if (i < QUEUE_DEPTH - 1) begin : g_shift
-      assign shift_here = pop & (queue_count > 3'(i + 1));
+      assign shift_here = pop & (queue_count > COUNT_WIDTH'(i + 1));
     end else begin : g_tail
       assign shift_here = 1'b0;
     end

@@ -353,6 +353,49 @@ foreach flop $scan_flops {
 judge [expr {$stray == 0}] "every scan enable from $scan_enable_port ($stray stray)"
 
 # Chains, once stitched: scan_in[i] through SI and QN to scan_out[i], every flop once
+# Repair may buffer a link, and the link may share a flop's output with its
+# functional loads, so the walk searches the repeater tree below each net.
+proc repeater_outputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend found [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $found
+}
+
+proc scan_successor {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [$iterm getInst]
+      }
+    }
+    lappend queue {*}[repeater_outputs $net]
+  }
+  return ""
+}
+
+proc scan_output_net {net} {
+  set start $net
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return $net
+      }
+    }
+    lappend queue {*}[repeater_outputs $net]
+  }
+  return $start
+}
+
 set stitched 0
 foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0} {
@@ -368,18 +411,14 @@ if {!$stitched} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     while {$length <= [llength $scan_flops]} {
-      set next {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-        }
-      }
+      set next [scan_successor $net]
       if {$next eq ""} {
         break
       }
       incr length
       set net [[$next findITerm QN] getNet]
     }
+    set net [scan_output_net $net]
     set ends 0
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_out\[$chain\]"} {
