@@ -268,3 +268,18 @@ test:
 	$(MAKE) check-floorplan-fault
 	signoff run signoff/bse.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff/early
 .PHONY: test
+
+# HAND-OFF VIEWS
+# Abstract, timing models and parasitics for each corner in a session of its
+# own, the SDC as the chip reads it, and copies of the netlist and GDS.
+VIEWS := $(BUILD)/views
+views: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	for corner in slow typical fast; do \
+	  BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
+	    > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/6_final.v $(VIEWS)/bse.v
+	cp $(BUILD)/6_final.gds $(VIEWS)/bse.gds
+	ls $(VIEWS)
+.PHONY: views

@@ -30,8 +30,12 @@ set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+# Timing models for the chip are written without port drivers, since
+# write_timing_model would count a driver's delay into every arc.
+if {!([info exists ::views_without_drivers] && $::views_without_drivers)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
