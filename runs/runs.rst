@@ -40,3 +40,13 @@ area without taps and macros.
      - not routed
      - 7,408
      - `r02 <r02_place_slvt.rst>`_
+   * - r03
+     - e18e82b
+     - detailed placement, chains stitched
+     - +0.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 7,537
+     - `r03 <r03_place_queue_scan.rst>`_
