@@ -207,6 +207,22 @@ check-scan-shift-fault:
 	@echo "check-scan-shift-fault: the flop with its scan enable tied low was caught in simulation"
 OWN_CHECKS += $(OWN_FAULTS)
 
+# POWER RATIOS
+# Idle and two-term standard-cell power as shares of full load, from the
+# testbench's activity on the gate-level netlist.
+power-ratio:
+	scripts/power_ratio.sh $(NETLIST) $(SPEF)
+
+# The check must reject an idle figure measured in the full-load window
+power-ratio-fault:
+	@mkdir -p $(BUILD)/logs
+	! POWER_RUNS=tests/cases/power_idle_window_swapped.txt scripts/power_ratio.sh $(NETLIST) $(SPEF) \
+	  > $(BUILD)/logs/power_ratio_fault.log 2>&1
+	grep -q "^idle_share_pct 100.0 limit 15 FAIL" $(BUILD)/logs/power_ratio_fault.log
+	@echo "power-ratio-fault: the swapped window was rejected"
+.PHONY: power-ratio power-ratio-fault
+OWN_CHECKS += power-ratio power-ratio-fault
+
 SIGNOFF_THREADS := 8
 signoff: $(BUILD)/6_final.gds $(BUILD)/route.png $(BUILD)/congestion.png
 	@status=0; \
