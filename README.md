@@ -9,43 +9,48 @@ files. Commands and results travel on 64-bit valid/ready streams. The block is
 hardened flat in ASAP7 at 1,066.6 MHz (SS, 0.63 V, 100 C) with nine SRAM
 macros.
 
-<img src="runs/r02_place.png" width="300" alt="Placed layout: merge on the west edge (orange), table macro west of centre, lanes (blue), sum (teal), heap logic (red) and the register-file pairs down the east side">
+<img src="runs/r03_place.png" width="300" alt="Placed layout: merge on the west edge (orange), table macro west of centre, lanes (blue), sum (teal), heap logic (red) and the register-file pairs down the east side">
 
-The picture is the placed design of run r02 (macros dark grey, unnamed
+The picture is the placed design of run r03 (macros dark grey, unnamed
 combinational cells light grey).
 
 ## Status
 
-Not signed off. The RTL, reference model, testbench and the flow through
-detailed placement are in place; the clock tree, routing, GDS and the full
-sign-off run are not yet built, so every layout and power target below is open.
-RTL is not frozen. Figures come from commit 6a94a21 (flow) with the RTL of
-ff84f66, unless a row says otherwise.
+Not signed off. The RTL, reference model, testbench, own checks and the flow
+through detailed placement with stitched scan chains are in place and meet
+their targets at placement. The clock tree, routing, GDS and the full
+sign-off run are being built and are not complete, so hold, IR drop and every
+sign-off check after placement are open. RTL is not frozen. Figures come from
+commit e18e82b (RTL, flow and scan) unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 937.5 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | -0.4 ps after placement (ideal clocks) | r02 |
-| Placed timing within 5% of the period | >= -47 ps | -0.4 ps | r02 |
+| Setup at SS, 937.5 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +0.6 ps after placement (ideal clocks) | r03 |
+| Placed timing within 5% of the period | >= -47 ps | +0.6 ps | r03 |
 | Hold at FF | slack >= 0 | not timed yet | none |
 | Throughput, sustained eight-term load | 1.0 docs/cycle | 1.0000 | bench, +test=workload |
-| Cells | about 48,000 placed | 46,797 synthesized, 51,170 placed | r02 |
-| Utilization at the floorplan | 56% | 56.0% (59.1% after placement with taps and repair) | r02 |
-| Outline | height 1.4 x width | core 105.57 x 148.77 um (1.409) | r02 |
-| SLVT share of cells | at most 25% | 3.2% | r02 |
-| Flops behind clock gates | at least 90% | 99.5% (7,046 of 7,078, counted in the synthesized netlist) | synthesis |
-| Idle standard-cell power | at most 15% of full load | not measured | none |
-| Two-term standard-cell power | at most 50% of full load | not measured | none |
+| Throughput, 16-survivor bursts at 25% pass rate | 1.0 docs/cycle | 1.0000 | bench, +test=review |
+| Cells | about 48,000 placed | 47,979 synthesized, 52,263 placed | r03 |
+| Utilization at the floorplan | 56% | 56.0% (59.1% after placement with taps and repair) | r03 |
+| Outline | height 1.4 x width | core 106.38 x 149.85 um, outline 108.54 x 152.01 um | r03 |
+| SLVT share of cells | at most 25% | 3.2% (`make check-slvt`) | r03 |
+| Flops behind clock gates | at least 90% | 99.6%, 7,277 of 7,309 (`make check-gated`) | r03 |
+| Scan chains | eight, balanced | 8 chains of 913 to 914 flops (`make check-scan-chains`) | r03 |
+| Idle standard-cell power | at most 15% of full load | 1.4% (placement parasitics, no clock tree) | `make power-ratio` on r03 |
+| Two-term standard-cell power | at most 50% of full load | 33.6% (placement parasitics, no clock tree) | `make power-ratio` on r03 |
+| No unknown control output after a 4-cycle reset | none | 0 of 500 cycles (`make check-four-state`) | RTL |
 | Static IR drop | 2% per rail | not measured | none |
 | Root accept test and replacement | one cycle | one cycle by construction, checked by the heap unit bench | tb/heap |
 | New root at the merge's skip test | within 3 cycles | two registers on dedicated wires, 3 cycles by construction; no committed test measures it | none |
 
-Open items: the clock tree, routing, GDS and `make signoff`; scan chain
-stitching and the scan shift simulation; the project's own checks for SLVT
-share, gated share, idle and two-term power; lane placement as strips in
-stream order (the lanes are spread, since flattening leaves their logic
-unnamed); the DR-4 burst case runs at 0.90 docs/cycle (bursts of 16
-survivors exceed what the candidate queue absorbs at one heap insert per two
-cycles); mutant survivors listed in `doc/verification.rst`.
+Open items: the clock tree, routing, GDS, the hand-off views and
+`make signoff` (the first clock tree misses setup, see below); lane placement
+as strips in stream order; RTL freeze. The first clock tree runs showed two
+kinds of setup miss that placement does not see. Unit clock gates sit early
+in the tree (about 130 ps at SS) while the registered enables that drive them
+launch from registers about 490 ps into the tree, and the heap's root update
+is launched from the result unit's doubly gated drain flag, 125 ps later than
+the root registers are clocked. Both are being worked on.
 
 ## Tools
 
@@ -58,9 +63,10 @@ pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, heap unit bench, signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with the floorplan check and its fault case, and signoff's early check on the placed database |
+| `make test` | the test command: model tests, heap unit bench, the four-state reset check and its fault case, signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with the floorplan check and its fault case, and signoff's early check on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each reruns when its inputs' content changes |
 | `bash tb/run.sh` | the ten testbench runs on the RTL |
+| `make check-slvt check-gated check-scan-chains check-scan-shift check-four-state power-ratio` | the project's own checks (each has a `-fault` target that must see it fail) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 ## Layout of the repository
@@ -75,5 +81,5 @@ pytest.
 | `flow/` | Yosys and OpenROAD scripts, settings by stage, SDC |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | the project's own checks |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, design review, verification and integration notes |
 | `runs/` | run table, run records and pictures |
