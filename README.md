@@ -36,6 +36,7 @@ commit e18e82b (RTL, flow and scan) unless a row says otherwise.
 | SLVT share of cells | at most 25% | 3.2% (`make check-slvt`) | r03 |
 | Flops behind clock gates | at least 90% | 99.6%, 7,277 of 7,309 (`make check-gated`) | r03 |
 | Scan chains | eight, balanced | 8 chains of 913 to 914 flops (`make check-scan-chains`) | r03 |
+| Scan shift through every chain | no mismatch | 0 mismatches over 978 shift cycles on the placed netlist (`make check-scan-shift`) | r03 |
 | Idle standard-cell power | at most 15% of full load | 1.4% (placement parasitics, no clock tree) | `make power-ratio` on r03 |
 | Two-term standard-cell power | at most 50% of full load | 33.6% (placement parasitics, no clock tree) | `make power-ratio` on r03 |
 | No unknown control output after a 4-cycle reset | none | 0 of 500 cycles (`make check-four-state`) | RTL |
