@@ -50,3 +50,13 @@ area without taps and macros.
      - not routed
      - 7,537
      - `r03 <r03_place_queue_scan.rst>`_
+   * - r04
+     - this commit
+     - global route (detailed routing stopped in its second iteration)
+     - -18.3
+     - -1,891
+     - -80.2 at FF
+     - 0
+     - 12,546 after the first routing iteration
+     - not measured
+     - `r04 <r04_cts_route.rst>`_

@@ -40,3 +40,31 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis, so the synthesized netlist leaves scan_in unread and scan_out tied low"
+
+# POWER
+# Activity from the sustained workload, between the bench's window figures.
+# The chip's M8 straps run east-west with 20 um between straps of one rail,
+# VDD at y = 10 + 20k um and VSS at y = 20 + 20k um; each crossing with the
+# block's M7 straps of the same rail feeds it.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [
+  ["M7", 8.48, 10.0], ["M7", 19.28, 10.0], ["M7", 30.08, 10.0], ["M7", 40.88, 10.0], ["M7", 51.68, 10.0], ["M7", 62.48, 10.0], ["M7", 73.28, 10.0], ["M7", 84.08, 10.0], ["M7", 94.88, 10.0], ["M7", 105.68, 10.0],
+  ["M7", 8.48, 30.0], ["M7", 19.28, 30.0], ["M7", 30.08, 30.0], ["M7", 40.88, 30.0], ["M7", 51.68, 30.0], ["M7", 62.48, 30.0], ["M7", 73.28, 30.0], ["M7", 84.08, 30.0], ["M7", 94.88, 30.0], ["M7", 105.68, 30.0],
+  ["M7", 8.48, 50.0], ["M7", 19.28, 50.0], ["M7", 30.08, 50.0], ["M7", 40.88, 50.0], ["M7", 51.68, 50.0], ["M7", 62.48, 50.0], ["M7", 73.28, 50.0], ["M7", 84.08, 50.0], ["M7", 94.88, 50.0], ["M7", 105.68, 50.0],
+  ["M7", 8.48, 70.0], ["M7", 19.28, 70.0], ["M7", 30.08, 70.0], ["M7", 40.88, 70.0], ["M7", 51.68, 70.0], ["M7", 62.48, 70.0], ["M7", 73.28, 70.0], ["M7", 84.08, 70.0], ["M7", 94.88, 70.0], ["M7", 105.68, 70.0],
+  ["M7", 8.48, 90.0], ["M7", 19.28, 90.0], ["M7", 30.08, 90.0], ["M7", 40.88, 90.0], ["M7", 51.68, 90.0], ["M7", 62.48, 90.0], ["M7", 73.28, 90.0], ["M7", 84.08, 90.0], ["M7", 94.88, 90.0], ["M7", 105.68, 90.0],
+  ["M7", 8.48, 110.0], ["M7", 19.28, 110.0], ["M7", 30.08, 110.0], ["M7", 40.88, 110.0], ["M7", 51.68, 110.0], ["M7", 62.48, 110.0], ["M7", 73.28, 110.0], ["M7", 84.08, 110.0], ["M7", 94.88, 110.0], ["M7", 105.68, 110.0],
+  ["M7", 8.48, 130.0], ["M7", 19.28, 130.0], ["M7", 30.08, 130.0], ["M7", 40.88, 130.0], ["M7", 51.68, 130.0], ["M7", 62.48, 130.0], ["M7", 73.28, 130.0], ["M7", 84.08, 130.0], ["M7", 94.88, 130.0], ["M7", 105.68, 130.0],
+]
+sources.VSS = [
+  ["M7", 3.08, 20.0], ["M7", 13.88, 20.0], ["M7", 24.68, 20.0], ["M7", 35.48, 20.0], ["M7", 46.28, 20.0], ["M7", 57.08, 20.0], ["M7", 67.88, 20.0], ["M7", 78.68, 20.0], ["M7", 89.48, 20.0], ["M7", 100.28, 20.0],
+  ["M7", 3.08, 40.0], ["M7", 13.88, 40.0], ["M7", 24.68, 40.0], ["M7", 35.48, 40.0], ["M7", 46.28, 40.0], ["M7", 57.08, 40.0], ["M7", 67.88, 40.0], ["M7", 78.68, 40.0], ["M7", 89.48, 40.0], ["M7", 100.28, 40.0],
+  ["M7", 3.08, 60.0], ["M7", 13.88, 60.0], ["M7", 24.68, 60.0], ["M7", 35.48, 60.0], ["M7", 46.28, 60.0], ["M7", 57.08, 60.0], ["M7", 67.88, 60.0], ["M7", 78.68, 60.0], ["M7", 89.48, 60.0], ["M7", 100.28, 60.0],
+  ["M7", 3.08, 80.0], ["M7", 13.88, 80.0], ["M7", 24.68, 80.0], ["M7", 35.48, 80.0], ["M7", 46.28, 80.0], ["M7", 57.08, 80.0], ["M7", 67.88, 80.0], ["M7", 78.68, 80.0], ["M7", 89.48, 80.0], ["M7", 100.28, 80.0],
+  ["M7", 3.08, 100.0], ["M7", 13.88, 100.0], ["M7", 24.68, 100.0], ["M7", 35.48, 100.0], ["M7", 46.28, 100.0], ["M7", 57.08, 100.0], ["M7", 67.88, 100.0], ["M7", 78.68, 100.0], ["M7", 89.48, 100.0], ["M7", 100.28, 100.0],
+  ["M7", 3.08, 120.0], ["M7", 13.88, 120.0], ["M7", 24.68, 120.0], ["M7", 35.48, 120.0], ["M7", 46.28, 120.0], ["M7", 57.08, 120.0], ["M7", 67.88, 120.0], ["M7", 78.68, 120.0], ["M7", 89.48, 120.0], ["M7", 100.28, 120.0],
+  ["M7", 3.08, 140.0], ["M7", 13.88, 140.0], ["M7", 24.68, 140.0], ["M7", 35.48, 140.0], ["M7", 46.28, 140.0], ["M7", 57.08, 140.0], ["M7", 67.88, 140.0], ["M7", 78.68, 140.0], ["M7", 89.48, 140.0], ["M7", 100.28, 140.0],
+]

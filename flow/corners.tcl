@@ -1,0 +1,37 @@
+# Slow and fast views with the constraints of one mode. The register files and
+# the table have one typical view, which both corners take.
+proc read_corners {mode} {
+  define_corners slow fast
+  foreach {corner kit_corner} {slow SS fast FF} {
+    foreach vt {L SL} {
+      foreach lib [cell_libs $kit_corner $vt] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach lib $::macro_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set ::env(MODE) $mode
+  read_constraints
+  source $::platform_dir/setRC.tcl
+}
+
+# The constraints with scan enable left free, so that repair also sees the
+# chains' hold paths from QN to SI, which the functional mode leaves
+# untimed. Sign-off holds scan enable constant in each of its modes, so its
+# own paths are not timed here either.
+proc read_constraints {} {
+  read_sdc flow/constraints/bse.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+# Worst setup slack at the slow corner and hold slack at the fast one
+proc corner_slacks {label} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, TNS %.1f ps at FF" $label \
+    [expr {1e12 * [sta::worst_slack_scene $slow max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $fast min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $fast min]}]]
+}

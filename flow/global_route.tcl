@@ -1,0 +1,65 @@
+source flow/platform.tcl
+source flow/corners.tcl
+source flow/settings/synth.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set_thread_count $route_threads
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_corners func
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
+set_dont_use $dont_use_cells
+foreach vt {L SL} {
+  if {$vt ni $repair_vts} {
+    set_dont_use *_ASAP7_75t_$vt
+  }
+}
+
+# GLOBAL ROUTING
+# Overflow stops the flow here, before detailed routing; the congestion
+# report and the guides are kept for the picture.
+pin_access
+set routed [catch {
+  global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+} message]
+write_guides $build/5_1_route.guide
+if {$routed != 0} {
+  write_db $build/5_1_global_route_failed.odb
+  error "global_route: $message"
+}
+estimate_parasitics -global_routing
+corner_slacks "global_route: routed"
+
+# REPAIR ON ROUTED PARASITICS
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+# Setup with scan enable held low. Buffer removal is left out, as in the
+# clock tree stage. Hold repair is not run: on this design it spent over ten
+# minutes on its first endpoints without a result.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns $repair_tns_percent -max_iterations $repair_iterations -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+corner_slacks "global_route: final"
+report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} > $reports/global_route_setup.txt
+report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} > $reports/global_route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
+write_guides $build/5_1_route.guide
+
+write_db $build/5_1_global_route.odb

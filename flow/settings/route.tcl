@@ -1,0 +1,12 @@
+# THREADS
+set route_threads 8                      ;# fixed, so that routing repeats exactly
+
+# GLOBAL ROUTING
+set routing_layer_adjustment 0.25
+set route_setup_margin_ps 5
+
+# DETAILED ROUTING
+set droute_end_iteration 64
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

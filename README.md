@@ -18,8 +18,8 @@ combinational cells light grey).
 
 Not signed off. The RTL, reference model, testbench, own checks and the flow
 through detailed placement with stitched scan chains are in place and meet
-their targets at placement. The clock tree, routing, GDS and the full
-sign-off run are being built and are not complete, so hold, IR drop and every
+their targets at placement. The clock tree and global route are built, but routing, GDS and the full
+sign-off run are not complete, so hold, IR drop and every
 sign-off check after placement are open. RTL is not frozen. Figures come from
 commit e18e82b (RTL, flow and scan) unless a row says otherwise.
 
@@ -44,14 +44,14 @@ commit e18e82b (RTL, flow and scan) unless a row says otherwise.
 | Root accept test and replacement | one cycle | one cycle by construction, checked by the heap unit bench | tb/heap |
 | New root at the merge's skip test | within 3 cycles | two registers on dedicated wires, 3 cycles by construction; no committed test measures it | none |
 
-Open items: the clock tree, routing, GDS, the hand-off views and
-`make signoff` (the first clock tree misses setup, see below); lane placement
-as strips in stream order; RTL freeze. The first clock tree runs showed two
-kinds of setup miss that placement does not see. Unit clock gates sit early
-in the tree (about 130 ps at SS) while the registered enables that drive them
-launch from registers about 490 ps into the tree, and the heap's root update
-is launched from the result unit's doubly gated drain flag, 125 ps later than
-the root registers are clocked. Both are being worked on.
+Open items, each listed in `signoff/pending`: the clock tree and global
+route are built (run r04: setup -18.3 ps at SS, hold -80.2 ps at FF, no
+overflow) but hold is not repaired, detailed routing was stopped in its
+second iteration, and no GDS, hand-off views or full `make signoff` run exist
+yet, so every layout, timing and deck check of sign-off is open. Also open:
+one tie cell drives 107 loads at 1,799 ps of slew; lane placement as strips
+in stream order; RTL freeze. The r04 record gives the causes of the clock-tree
+misses and the changes they call for.
 
 ## Tools
 
