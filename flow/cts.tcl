@@ -388,13 +388,52 @@ detailed_placement
 estimate_parasitics -placement
 corner_slacks "cts: setup repaired"
 
+# CHAIN HEADS
+# A scan input reaches the first flop of its chain through one port buffer
+# and a wire, and sign-off reads its hold against the reference pin's early
+# arrival with no pessimism removed. In r07 the only path of that kind that
+# repair had passed on the wire's estimated delay (+19.8 ps at SS on placement
+# parasitics) missed hold by 7.9 ps on extracted ones, where the wire was
+# 30 ps faster. Each chain head takes a delay cell in front of its SI pin, so
+# that no scan input counts on its wire for hold. On r07's tree database the
+# cell left the patched heads 58 ps or more of setup at SS on this session's
+# budget of half the period; sign-off's shift mode gives scan inputs 40%.
+# The exact budgets leave scan enable free, so that SI pins are endpoints.
+read_exact_constraints
+unset_dont_use $hold_cells
+set heads 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  # Follow the port's net through its port buffer to the SI pins it feeds
+  set nets [list [$bterm getNet]]
+  set si_pins {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend si_pins "[[$iterm getInst] getName]/SI"
+      } elseif {[$iterm isInputSignal] && [string match BUF* $master_name]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  foreach pin_name $si_pins {
+    set pin [get_pins $pin_name]
+    insert_buffer -buffer_cell $chain_head_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin_name \
+      -buffer_name "chain_head_hold_$heads" -net_name "chain_head_hold_net_$heads"
+    incr heads
+  }
+}
+puts "cts: $heads chain heads took a delay cell in front of SI"
+
 # HOLD REPAIR AT FF
 # Hold is repaired here, on placement parasitics, with scan enable free so
 # that the chains' QN to SI paths are repaired too. On global-route
 # parasitics every inserted buffer reroutes its nets, which made the same
-# repair run for tens of minutes. The kit's delay cells are freed for it.
-read_exact_constraints
-unset_dont_use $hold_cells
+# repair run for tens of minutes. The kit's delay cells, freed above, serve it.
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
 
 # HOLD LEFTOVERS

@@ -18,6 +18,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_patch_cell HB4xp67_ASAP7_75t_L
 set hold_patch_setup_ps 100              ;# setup slack a patched endpoint must have
 set hold_patch_rounds 4
+set chain_head_cell HB4xp67_ASAP7_75t_L     ;# in front of each chain's first SI
 
 # MACRO CLOCKS
 set macro_clock_buffer BUFx8_ASAP7_75t_L
