@@ -718,14 +718,22 @@ queue 7%, command and result 6%).
      - about 52%
    * - middle
      - about 45 um
-     - eight lanes as horizontal strips, stream 0 at the north, flowing west
-       to east, with the sum tree and candidate queue at their east end
+     - the eight lanes, placed by the placer, four north and four south of
+       the sum tree and candidate queue, which sit at mid-height
      - about 61%
    * - east
      - about 40 um
      - heap macro pairs down the east side, and at the north end the command
        decoder, the heap flop levels, the root and the result packer
      - about 51%
+
+The lanes were planned as horizontal strips in stream order. Held to such
+strips during global placement (run record ``runs/r08_lane_strips.rst``), they
+shortened the K broadcast and the stall paths, which had over 60 ps to spare
+either way, but lengthened wire by 15 to 17% and the paths inside the lanes
+and from the lanes to the sum tree, which then sat in a column beside the
+heap. The lanes are therefore left to the placer, which packs each into a
+patch around the sum tree.
 
 The length table is placed MY so that its pin face, which is on the west side
 of the macro in R0, opens east toward the lanes.

@@ -43,8 +43,8 @@ if {$lane_strips} {
     lappend strip_regions [list $region $group]
   }
   # Synthesis keeps names only on registers, so a cell joins a lane when
-  # every placed neighbour it has reached so far belongs to that lane. Cells
-  # shared by lanes (the K broadcast, the sum tree) join none.
+  # every pin that it drives belongs to that lane: the lane's logic cones.
+  # Cells that feed several lanes (the K broadcast) or none join no lane.
   set lane_of [dict create]
   foreach inst [$block getInsts] {
     if {[regexp {^g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} {
@@ -59,20 +59,32 @@ if {$lane_strips} {
         continue
       }
       set lanes {}
+      set open 0
       foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 40} {
+        if {![$iterm isOutputSignal]} {
           continue
         }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set open 1
+        }
         foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            continue
+          }
           set other_name [[$other getInst] getName]
           if {[dict exists $lane_of $other_name]} {
             lappend lanes [dict get $lane_of $other_name]
+          } else {
+            set open 1
           }
         }
       }
       set lanes [lsort -unique $lanes]
-      if {[llength $lanes] == 1} {
+      if {!$open && [llength $lanes] == 1} {
         lappend found $name [lindex $lanes 0]
       }
     }

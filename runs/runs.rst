@@ -100,3 +100,13 @@ area without taps and macros.
      - 0 from the router and at sign-off
      - 8,575
      - `r07 <r07_release.rst>`_
+   * - r08 lane strips
+     - the commit that adds the record, with ``lane_strips`` 1
+     - detailed placement
+     - -9.7
+     - -77
+     - not timed
+     - not routed
+     - not routed
+     - 7,580
+     - `r08 lane strips <r08_lane_strips.rst>`_

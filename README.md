@@ -72,7 +72,9 @@ Open:
   the whole block (1,218 violations after the first iteration, 45 minutes)
   and was stopped, so the patch is off in `flow/settings/eco.tcl` and not in
   r07.
-- Lane placement as strips in stream order was not tried.
+- Lane placement as strips in stream order was tried at placement and not
+  kept: wire length +15 to 17%, and the lanes' inner and lane-to-sum paths
+  worse (`runs/r08_lane_strips.rst`).
 - Sign-off's DRC ran on 36 of the 176 windows, and power and IR rest on the
   macro power assumed by the specification, so both are estimates.
 
