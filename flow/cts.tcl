@@ -365,6 +365,129 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
 }
 puts "cts: $clones clock buffers cloned for clock pin slew"
 corner_slacks "cts: clock pin slew repaired"
+
+# GATE SKEW
+# The tree builder balances each gate's branch on its own, so a group of
+# registers behind one clock gate can be clocked well before the registers
+# that feed it. In r08 the merge's P registers (the bound sum's carry-save
+# form) were clocked about 70 ps before the stream heads that launch into
+# them and missed setup by 23 ps after repair, while the paths out of them had
+# 102 ps to spare. A gate that drives only registers, whose registers miss
+# setup on their inputs and have more slack on their outputs, takes a chain
+# of delay buffers ahead of its clock input that moves its registers later by
+# up to half the difference, within a limit. Every decision is taken from one
+# reading of the timing, and hold is repaired afterwards as for every path.
+proc gate_registers {net} {
+  # Registers below a gate's output through clock buffers; {} if the branch
+  # holds another gate or a macro
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match ICG* $name]} {
+      return {}
+    }
+    if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* $name]} {
+      set below [gate_registers [[$inst findITerm Y] getNet]]
+      if {[llength $below] == 0} {
+        return {}
+      }
+      lappend registers {*}$below
+    } else {
+      lappend registers [$inst getName]
+    }
+  }
+  return $registers
+}
+
+# Worst slack over a list of pin names, one query a name
+proc names_slack {names limit} {
+  set worst {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set slack [get_property $pin $limit]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# One round: every decision is taken from one reading of the timing. A gate
+# whose registers' input slack is under the threshold moves them later by
+# half the difference to their output slack, in whole delay buffers, until
+# its chain reaches the limit.
+set gate_stages [dict create]
+proc skew_gates {label threshold} {
+  global block delay_master gate_stages gate_skew_limit_ps write_delay_step_ps
+  set limit_stages [expr {int(floor($gate_skew_limit_ps / $write_delay_step_ps))}]
+  set shifts {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set registers [gate_registers $output]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set into [names_slack [lmap name $registers {string cat $name /D}] slack_max]
+    set out [names_slack [lmap name $registers {string cat $name /QN}] slack_max]
+    if {$into eq "" || $out eq "" || $into >= $threshold} {
+      continue
+    }
+    set done [expr {[dict exists $gate_stages [$inst getName]] ? [dict get $gate_stages [$inst getName]] : 0}]
+    set stages [expr {min($limit_stages - $done, int(floor(0.5 * ($out - $into) / $write_delay_step_ps)))}]
+    if {$stages > 0} {
+      lappend shifts [list $inst $stages $into $out [llength $registers]]
+    }
+  }
+  foreach entry $shifts {
+    lassign $entry gate stages into out count
+    set input [$gate findITerm CLK]
+    set location [$gate getLocation]
+    set done [expr {[dict exists $gate_stages [$gate getName]] ? [dict get $gate_stages [$gate getName]] : 0}]
+    for {set stage $done} {$stage < $done + $stages} {incr stage} {
+      set net [$input getNet]
+      set cell [odb::dbInst_create $block $delay_master "clkdelay_[$gate getId]_$stage"]
+      set delayed [odb::dbNet_create $block "clknet_delay_[$gate getId]_$stage"]
+      $delayed setSigType CLOCK
+      $cell setLocation [lindex $location 0] [lindex $location 1]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $delayed
+      $input disconnect
+      $input connect $delayed
+    }
+    dict set gate_stages [$gate getName] [expr {$done + $stages}]
+    puts [format "cts: %s %s (%d registers) delayed by %d more buffers, setup slack %.1f ps into its registers and %.1f ps out of them" \
+      $label [$gate getName] $count $stages $into $out]
+  }
+  if {[llength $shifts] > 0} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "cts: $label: [llength $shifts] clock gates delayed"
+  return [llength $shifts]
+}
+
+skew_gates "gate skew" 0.0
+read_constraints
+corner_slacks "cts: gate skew"
 report_clock_skew > $reports/cts_skew.txt
 report_checks -scenes slow -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $reports/cts_tree_setup.txt
 report_checks -scenes fast -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > $reports/cts_tree_hold.txt
@@ -387,6 +510,19 @@ repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns $repair_tns_
 detailed_placement
 estimate_parasitics -placement
 corner_slacks "cts: setup repaired"
+
+# A second round of gate skew on the repaired timing, where SLVT and repair
+# have shown which groups still miss, with the tree stage's setup margin as
+# the threshold; repair then runs again on what moved.
+if {[skew_gates "gate skew after repair" $cts_setup_margin_ps] > 0} {
+  read_constraints
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns $repair_tns_percent -max_iterations $repair_iterations -skip_buffer_removal -verbose
+  detailed_placement
+  estimate_parasitics -placement
+  corner_slacks "cts: setup repaired after the second gate skew"
+}
 
 # CHAIN HEADS
 # A scan input reaches the first flop of its chain through one port buffer

@@ -30,6 +30,9 @@ set write_hold_repair_ps 40              ;# hold at FF that repair may buy back 
 set write_delay_buffer BUFx2_ASAP7_75t_L
 set write_delay_step_ps 20               ;# one delay buffer at SS
 
+# GATE SKEW
+set gate_skew_limit_ps 80               ;# at most four delay buffers ahead of a clock gate, over both rounds
+
 # CLOCK PIN SLEW
 set clock_pin_slew_target_ps 45          ;# at SS on placement parasitics; 71 ps at TT in r05 read 67 ps here
 set clock_slew_rounds 4
