@@ -100,6 +100,16 @@ area without taps and macros.
      - 0 from the router and at sign-off
      - 8,575
      - `r07 <r07_release.rst>`_
+   * - r08
+     - 96a4e25
+     - global route (stopped in detailed routing)
+     - -40.3 (global route)
+     - -857
+     - +10.1 at FF (global route)
+     - 0
+     - not routed
+     - not measured
+     - `r08 <r08_release.rst>`_
    * - r08 lane strips
      - the commit that adds the record, with ``lane_strips`` 1
      - detailed placement
