@@ -131,3 +131,27 @@ code from GATE SKEW to the chain heads:
 Hold before hold repair read -67.1 ps and -32.0 ns at FF in r08, and
 -67.2 ps and -32.4 ns with gate skew. Run r09 carries the fix; its placement repeats
 r08's exactly (same figures through the clock pin slew repair).
+
+ECO hold patch: second routing attempt
+======================================
+
+r07's ECO hold patch (one delay cell in front of the SI pin of r07's hold
+miss) reran the detailed router over the whole block after an incremental
+global route in a session of its own. A second form was tried on the same
+routed database of r07, at 7 threads, with the stage's code changed as
+follows (the trial's script was not kept): no global routing at all; the two
+nets of the patch lost their wires and took guides on M1 to M3 over the
+gcells of the new cell and its load, added to the old net's guides; every
+other net kept its wires and guides. The router's first iterations skip nets
+that have wires of their own when the block holds any, so only the patched
+nets were expected to be routed.
+
+It was not so. Pin access took 7.5 minutes (52 CPU minutes) for every
+instance, track assignment took every guide of the block (259,826 vertical
+and 177,020 horizontal wires, as in r07's attempt), and the first iteration
+went at the pace of a full route (10% in 3.5 minutes, 20% in 8, memory
+growing to 14.5 GB) before it was stopped. The router read the block's
+wires as no initial routing in a fresh session, and why was not found. The
+patch therefore stays off (``eco_patch`` 0), and hold misses are fixed
+before routing (the chain heads above) or by the flavour swaps of the ECO
+stage, which need no routing.
