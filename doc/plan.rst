@@ -608,6 +608,25 @@ against sign-off's 60 ps. Those nets read 67 ps at SS on placement
 parasitics, so the flow splits a net while a register's slew there is above
 45 ps, in four rounds at most.
 
+The tree builder balances each clock gate's branch on its own, so a group of
+registers behind one gate can be clocked well before the registers that
+launch into it. In run r08 the merge's P registers (the popped bounds in
+carry-save form) were clocked about 70 ps before the stream heads, and their
+inputs missed setup by 23 ps after repair while their outputs had 102 ps
+(``runs/r08_release.rst``). A gate that drives only registers, whose
+registers' inputs miss setup while their outputs have more slack, therefore
+takes BUFx2 delay buffers ahead of its clock input, for half the difference
+in whole buffers of 20 ps at SS, at most 80 ps: once on the built tree
+before the SLVT swap, and once more after setup repair with the stage's
+10 ps margin as the threshold. The delay is useful skew within the one
+clock; hold on the paths into the delayed registers is repaired with every
+other hold path, and sign-off times every path in both directions.
+
+The first flop of each scan chain takes a delay cell in front of its SI pin.
+A scan input reaches it through one port buffer and a wire, and in run r07
+the one such path that hold repair had passed on the wire's estimated delay
+missed hold by 7.9 ps at SS once extracted.
+
 
 Clock gating
 ============
