@@ -860,11 +860,11 @@ gated FIFOs of unused streams and the zero inputs of gated lanes to the sum tree
 provide that. In the idle load the merge waits on empty FIFOs and every unit
 behind it is gated off.
 
-On run r07's final netlist with its extracted parasitics, at TT, the
-testbench's activity gave 25.92 mW of standard-cell power at full load
-(workload run, 699 to 3,273 ns), 9.77 mW two-term (37.7%, 696 to 3,269 ns)
-and 1.31 mW idle (5.1%, 408 to 2,284 ns), by ``make power-ratio``. Sign-off's
-total at TT on the workload was 57.2 mW, of which 31.2 mW is the register
+On run r09's final netlist with its extracted parasitics, at TT, the
+testbench's activity gave 26.42 mW of standard-cell power at full load
+(workload run, 699 to 3,273 ns), 10.06 mW two-term (38.1%, 696 to 3,269 ns)
+and 1.50 mW idle (5.7%, 408 to 2,284 ns), by ``make power-ratio``. Sign-off's
+total at TT on the workload was 57.7 mW, of which 31.2 mW is the register
 files' and table's estimate from their typical views and the specification's
 macro power.
 
@@ -982,7 +982,7 @@ operands. A later RTL change needs a reason from a report, a review or a
 failing test, recorded with the change. One came after the freeze: the
 heap's key compares became prefix trees with a one-hot select (see
 Hazards), because run r05 missed setup by 46.2 ps on that path. The figures
-below come from run r07 in ``runs/``, the first to meet setup at SS.
+below come from run r09 in ``runs/``, the first signed off.
 
 .. list-table:: Measured against planned
    :header-rows: 1
@@ -993,7 +993,7 @@ below come from run r07 in ``runs/``, the first to meet setup at SS.
      - measured
    * - standard cells
      - about 48,000
-     - 49,595 synthesized, 60,909 placed and routed
+     - 49,169 synthesized, 61,382 placed and routed
    * - flops
      - 7,500 to 8,000
      - 7,322
@@ -1002,10 +1002,10 @@ below come from run r07 in ``runs/``, the first to meet setup at SS.
      - 159
    * - standard-cell area, placed and routed
      - about 5,500 um2 after the scan swap
-     - 8,574.6 um2
+     - 8,622.4 um2
    * - core
      - about 96 x 135 um
-     - 106.650 x 150.120 um (55.9% at the floorplan, 65.3% routed)
+     - 106.650 x 150.120 um (55.9% at the floorplan, 65.6% routed)
    * - docs_per_cycle
      - 1.0
      - 1.0000

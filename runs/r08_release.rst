@@ -114,7 +114,7 @@ code from GATE SKEW to the chain heads:
    * - first round
      - 
      - 15 gates delayed (P registers 1 buffer, sum S0 2, the heap's third
-       stage 2, lane gates 1 to 3)
+       stage 2, lane gates 1 to 4)
    * - SLVT swap
      - -28.5 ps / -484 ps, 11,556 cells
      - -8.0 ps / -30.5 ps, 9,594 cells

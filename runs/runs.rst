@@ -120,3 +120,13 @@ area without taps and macros.
      - not routed
      - 7,580
      - `r08 lane strips <r08_lane_strips.rst>`_
+   * - r09
+     - 543e5b9
+     - GDS and ``make signoff`` (SIGNOFF PASS; own check-clock-tree missed)
+     - +1.2
+     - 0
+     - +30.5 at SS, +10.0 at FF
+     - 0
+     - 0 from the router and at sign-off
+     - 8,622
+     - `r09 <r09_release.rst>`_

@@ -9,22 +9,23 @@ files. Commands and results travel on 64-bit valid/ready streams. The block is
 hardened flat in ASAP7 at 1,066.6 MHz (SS, 0.63 V, 100 C) with nine SRAM
 macros.
 
-<img src="runs/r07_place.png" width="300" alt="Placed layout of run r07: merge on the west edge (orange), table macro west of centre, lanes (blue), sum (teal), heap logic (red) and the register-file pairs down the east side">
+<img src="runs/r08_place.png" width="300" alt="Placed layout of runs r08 and r09: merge on the west edge (orange), table macro west of centre, lanes (blue) north and south of the sum (teal), heap logic (red) and the register-file pairs down the east side">
 
-The picture is the placed design of run r07 (macros dark grey, unnamed
-combinational cells light grey); `runs/r07_route.png` shows the routed layout
-and `runs/r07_congestion.png` the global route's use of each layer.
+The picture is the placed design of runs r08 and r09, whose placements are
+the same (macros dark grey, unnamed combinational cells light grey);
+`runs/r09_route.png` shows the routed layout of r09 and
+`runs/r09_congestion.png` the global route's use of each layer.
 
 ## Status
 
-Not signed off. Sign-off of run r07 gives SIGNOFF OPEN: every check passes
-but one, hold on a single endpoint, which stands in `signoff/pending`. Run
-r07 was built from a clean checkout with an empty build folder. Its stages
-came from the commits that `runs/r07_release.rst` lists (synthesis to the
-clock tree at 82d8409, routing at 9475e47, the ECO and fill stages with the
-scripts of 9475e47). Its sign-off and own checks ran in the checkout at
-bbac6e1, whose RTL differs from that of the netlist only in the form of one
-generate branch (sign-off's equivalence check passed).
+Signed off: sign-off of run r09 gives SIGNOFF PASS at `bse` (28 checks
+passed, the pending list empty). Run r09 was one `make signoff RECORD=1`
+from a clean checkout at 543e5b9 with an empty build folder, uninterrupted;
+every figure below comes from it (`runs/r09_release.rst`). One own check
+fails: `check-clock-tree` measures 145.6 ps of clock skew and 519.9 ps of
+insertion delay at SS against the plan's budgets of 100 ps and 500 ps,
+because the tree stage now delays the clocks of 15 gated register groups on
+purpose (gate skew, up to 80 ps), so `make signoff` exits with an error.
 
 The frozen outline is 108.810 x 152.280 um (16,569.6 um2), with a core of
 106.650 x 150.120 um (16,010.3 um2). After freeze the RTL changed with a
@@ -33,28 +34,28 @@ select, because run r05 missed setup by 46.2 ps on that path
 (`runs/r06_tree_trials.rst`). A later change of form only (75f841e) lets
 Icarus read the heap.
 
-| Target | Limit | Measured (r07) | Source |
+| Target | Limit | Measured (r09) | Source |
 |---|---|---|---|
-| Setup at SS, 937.5 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +9.2 ps at SS, +145.6 ps at TT, +209.9 ps at FF, both modes | sign-off slack |
-| Hold at SS, TT and FF | slack >= 0 | -7.9 ps at SS, -2.7 ps at TT, -1.9 ps at FF on one endpoint (scan_in[5] to the first flop of chain 5), missed | sign-off slack |
-| Clock pin slew at TT | at most 60 ps | 46.5 ps | sign-off clocks |
-| Port skew at the port registers | at most 46.9 ps | 37.2 ps at SS | sign-off clocks |
+| Setup at SS, 937.5 ps, 5% OCV, 28 ps uncertainty | slack >= 0 | +1.2 ps at SS, +163.4 ps at TT, +219.4 ps at FF, both modes | sign-off slack |
+| Hold at SS, TT and FF | slack >= 0 | +30.5 ps at SS, +17.7 ps at TT, +10.0 ps at FF | sign-off slack |
+| Clock pin slew at TT | at most 60 ps | 48.7 ps | sign-off clocks |
+| Port skew at the port registers | at most 46.9 ps | 43.5 ps at SS | sign-off clocks |
 | Routing and DRC | no marker beyond a stock block's | 0 router markers, 0 deck violations beyond the stock block's | sign-off routing, drc |
 | GDS against the database | no shape missing | 0 missing | sign-off drc, lvs |
 | Static IR drop | 2% per rail | 1.25% VDD, 1.11% VSS (macro power estimated) | sign-off ir |
 | Throughput, sustained eight-term load | 1.0 docs/cycle | 1.0000 | sign-off bench, goals |
 | Throughput, 16-survivor bursts at 25% pass rate | 1.0 docs/cycle | 1.0000 | sign-off bench |
-| Cells | about 48,000 placed | 49,595 synthesized, 60,909 placed with the tree and repair | sign-off size, placement |
-| Utilization | 56% at the floorplan | 55.9% at the floorplan, 65.3% placed and routed | floorplan log, `make check-clock-tree` |
+| Cells | about 48,000 placed | 49,169 synthesized, 61,382 placed with the tree and repair | sign-off size, placement |
+| Utilization | 56% at the floorplan | 55.9% at the floorplan, 65.6% placed and routed | floorplan log, `make check-clock-tree` |
 | Outline | frozen, height 1.4 x width | core 106.650 x 150.120 um, die 16,569.6 um2 (goal at most 16,570) | sign-off goals, `make check-clock-tree` |
-| SLVT share of cells | at most 25% | 15.3% (9,307 of 60,909) | `make check-slvt` |
+| SLVT share of cells | at most 25% | 17.6% (10,777 of 61,382) | `make check-slvt` |
 | Flops behind clock gates | at least 90% | 99.4%, 7,277 of 7,322 | `make check-gated` |
 | Scan chains | eight, balanced | 8 chains of 915 to 916 flops | `make check-scan-chains` |
 | Scan shift through every chain | no mismatch | 0 mismatches over 980 shift cycles on the final netlist | `make check-scan-shift` |
-| Clock skew and insertion delay at SS | at most 100 ps and 500 ps (plan budgets) | 66.7 ps and 407.5 ps, extracted parasitics | `make check-clock-tree` |
-| Power at TT on the workload | none | 57.2 mW, of which 31.2 mW is the register files' and table's estimate | sign-off power |
-| Idle standard-cell power | at most 15% of full load | 5.1% (1.31 of 25.92 mW) at TT, from the testbench's idle run (window 408 to 2,284 ns) on the final netlist with extracted parasitics | `make power-ratio` |
-| Two-term standard-cell power | at most 50% of full load | 37.7% (9.77 of 25.92 mW) at TT, two_term run (696 to 3,269 ns); full load from the workload run (699 to 3,273 ns) | `make power-ratio` |
+| Clock skew and insertion delay at SS | at most 100 ps and 500 ps (plan budgets) | 145.6 ps and 519.9 ps, extracted parasitics, missed | `make check-clock-tree` |
+| Power at TT on the workload | none | 57.7 mW, of which 31.2 mW is the register files' and table's estimate | sign-off power |
+| Idle standard-cell power | at most 15% of full load | 5.7% (1.50 of 26.42 mW) at TT, from the testbench's idle run (window 408 to 2,284 ns) on the final netlist with extracted parasitics | `make power-ratio` |
+| Two-term standard-cell power | at most 50% of full load | 38.1% (10.06 of 26.42 mW) at TT, two_term run (696 to 3,269 ns); full load from the workload run (699 to 3,273 ns) | `make power-ratio` |
 | No unknown control output after a 4-cycle reset | none | 0 of 500 cycles | `make check-four-state` |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off coverage |
 | Mutants | sign-off's bars | 28 of 30, 17 of 20 in control logic | sign-off mutants |
@@ -63,24 +64,29 @@ Icarus read the heap.
 
 Open:
 
-- Hold on one endpoint, in `signoff/pending` with its figures. The port
-  budget of scan_in[5] counts from the registers' mean clock arrival, and the
-  first flop of chain 5 is clocked 35 ps after it. The ECO stage lists such
-  misses on sign-off's budgets, and its hold patch puts a delay cell in
-  front of the pin in a session without parasitics. Tried on r07's routed
-  database, the patch's reroute of the two nets ran the detailed router over
-  the whole block (1,218 violations after the first iteration, 45 minutes)
-  and was stopped, so the patch is off in `flow/settings/eco.tcl` and not in
-  r07.
+- Clock skew and insertion delay against the plan's budgets
+  (`check-clock-tree`): 145.6 ps and 519.9 ps at SS. The gate skew that
+  closed setup moves 15 register groups up to 80 ps later; sign-off's own
+  clock checks and every timing check pass. Bounding each group's delay to
+  the budgets was not tried (`runs/r09_release.rst`).
+- Setup at SS has 1.2 ps to spare, on the merge's P registers.
+- The ECO stage's hold patch stays off: routing only the patched nets was
+  tried twice, and the detailed router took every net of the block both
+  times (`runs/r07_release.rst`, `runs/r08_release.rst`). Hold misses are
+  fixed before routing, or by the stage's flavour swaps, which need no
+  routing.
 - Lane placement as strips in stream order was tried at placement and not
   kept: wire length +15 to 17%, and the lanes' inner and lane-to-sum paths
   worse (`runs/r08_lane_strips.rst`).
 - Sign-off's DRC ran on 36 of the 176 windows, and power and IR rest on the
   macro power assumed by the specification, so both are estimates.
+- The integration notes (`doc/integration.rst`) give r07's figures except
+  where they name r09; r09's views were built and read back
+  (`make views views-readback`, sizes in `runs/r09_release.rst`).
 
-Closed since r05: setup at SS, clock pin slew at TT, the router and deck
-markers, the GDS shapes, static IR drop, and the structure items. The hand-off
-views of r07 were built and read back (`make views views-readback`).
+Closed since r05: setup and hold at every corner, clock pin slew at TT, the
+router and deck markers, the GDS shapes, static IR drop, and the structure
+items.
 
 ## Tools
 
