@@ -264,6 +264,9 @@ up to 80 ps (27 BUFx2 in all: lane 1's divider stage 5 four, the merge's P
 registers four over both rounds, lane 2's stage 5 three, the rest one or
 two), so the spread
 that r07 kept at 66.7 ps grew to 145.6 ps and the latest flop to 519.9 ps.
+The tree itself also came out deeper than r07's: at the tree stage the
+registers' mean arrival was 446.9 ps at SS on placement parasitics, against
+391.7 ps in r07, from the same tree settings on a different placement.
 Sign-off's own clock checks (slew, port skew at the 840 port registers)
 pass, and setup and hold pass in every mode and corner, so the spread costs
 no path here. The insertion budget was set so that the chip's tree can

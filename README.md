@@ -80,9 +80,9 @@ Open:
   worse (`runs/r08_lane_strips.rst`).
 - Sign-off's DRC ran on 36 of the 176 windows, and power and IR rest on the
   macro power assumed by the specification, so both are estimates.
-- The integration notes (`doc/integration.rst`) give r07's figures except
-  where they name r09; r09's views were built and read back
-  (`make views views-readback`, sizes in `runs/r09_release.rst`).
+- The hand-off views of r09 were built and read back
+  (`make views views-readback`, sizes in `runs/r09_release.rst`); the
+  integration notes (`doc/integration.rst`) give r09's figures.
 
 Closed since r05: setup and hold at every corner, clock pin slew at TT, the
 router and deck markers, the GDS shapes, static IR drop, and the structure
