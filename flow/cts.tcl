@@ -235,22 +235,28 @@ foreach entry $macro_buffers {
 # delay chain loads the chain with the wire to the macro, and every register
 # below it then arrives later.
 set delay_master [[ord::get_db] findMaster $write_delay_buffer]
+
+# One delay buffer at a location, between a clock input and the net that fed it
+proc delay_clock_input {input tag stage location} {
+  global block delay_master
+  set net [$input getNet]
+  set cell [odb::dbInst_create $block $delay_master "clkdelay_${tag}_$stage"]
+  set delayed [odb::dbNet_create $block "clknet_delay_${tag}_$stage"]
+  $delayed setSigType CLOCK
+  $cell setLocation [lindex $location 0] [lindex $location 1]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $delayed
+  $input disconnect
+  $input connect $delayed
+}
+
 set chains 0
 foreach delay $delays {
   lassign $delay buffer stages macro pin shift
   set location [$buffer getLocation]
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set input [$buffer findITerm A]
-    set net [$input getNet]
-    set cell [odb::dbInst_create $block $delay_master "clkdelay_macro_${chains}_$stage"]
-    set delayed [odb::dbNet_create $block "clknet_delay_macro_${chains}_$stage"]
-    $delayed setSigType CLOCK
-    $cell setLocation [lindex $location 0] [lindex $location 1]
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $delayed
-    $input disconnect
-    $input connect $delayed
+    delay_clock_input [$buffer findITerm A] "macro_$chains" $stage $location
   }
   puts [format "cts: %s/%s delayed %.1f ps by %d buffers" $macro $pin $shift $stages]
   incr chains
@@ -404,19 +410,13 @@ proc gate_registers {net} {
   return $registers
 }
 
-# Worst slack over a list of pin names, one query a name
+# Worst slack over a list of pin names, one query a name (a list of names
+# with escaped brackets found no pin in one query)
 proc names_slack {names limit} {
   set worst {}
   foreach name $names {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      continue
-    }
-    set slack [get_property $pin $limit]
-    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
-      continue
-    }
-    if {$worst eq "" || $slack < $worst} {
+    set slack [pin_slack $name $limit]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
   }
@@ -461,16 +461,7 @@ proc skew_gates {label threshold} {
     set location [$gate getLocation]
     set done [expr {[dict exists $gate_stages [$gate getName]] ? [dict get $gate_stages [$gate getName]] : 0}]
     for {set stage $done} {$stage < $done + $stages} {incr stage} {
-      set net [$input getNet]
-      set cell [odb::dbInst_create $block $delay_master "clkdelay_[$gate getId]_$stage"]
-      set delayed [odb::dbNet_create $block "clknet_delay_[$gate getId]_$stage"]
-      $delayed setSigType CLOCK
-      $cell setLocation [lindex $location 0] [lindex $location 1]
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-      [$cell findITerm Y] connect $delayed
-      $input disconnect
-      $input connect $delayed
+      delay_clock_input $input [$gate getId] $stage $location
     }
     dict set gate_stages [$gate getName] [expr {$done + $stages}]
     puts [format "cts: %s %s (%d registers) delayed by %d more buffers, setup slack %.1f ps into its registers and %.1f ps out of them" \

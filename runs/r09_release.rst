@@ -273,10 +273,21 @@ no path here. The insertion budget was set so that the chip's tree can
 balance the block within one tier of buffers; the port registers, which the
 chip sees, arrive at 424.8 ps on average at SS with 43.5 ps of skew.
 
-The check stays as it is and stands as a miss. One fix not tried: bound
-each gate's delay so that its latest register stays within 500 ps and the
-spread within 100 ps at SS, and let setup repair close what the smaller
-delays leave.
+The check stays as it is and stands as a miss.
+
+A trial at the tree stage only, on r09's placement, bounded each gate's
+delay so that none of its registers would arrive after 480 ps at SS on
+placement parasitics (a copy of the stage with that bound and a report of
+the arrivals; the copy was not kept). Twelve gates took delays instead of
+15, and the P registers' gate one buffer in the second round instead of
+three. The stage ended at -0.1 ps of setup (r09's stage: -1.1 ps), but the
+register clock pins still arrived from 371.9 to 508.7 ps at SS, 821 of
+7,331 after 480 ps. The latest were the term-bound registers of the command
+unit's slot 5 and lane 5's idf registers, which no gate skew had touched:
+on this placement the tree builder's own branches reach past the plan's
+insertion budget, so bounding gate skew alone does not meet the budgets.
+Why those branches are deep (the builder's balancing chains, or the spread
+of the ungated control registers) was not traced.
 
 Views
 =====

@@ -66,9 +66,11 @@ Open:
 
 - Clock skew and insertion delay against the plan's budgets
   (`check-clock-tree`): 145.6 ps and 519.9 ps at SS. The gate skew that
-  closed setup moves 15 register groups up to 80 ps later; sign-off's own
-  clock checks and every timing check pass. Bounding each group's delay to
-  the budgets was not tried (`runs/r09_release.rst`).
+  closed setup moves 15 register groups up to 80 ps later, and the tree
+  builder's own branches on this placement reach past 500 ps too (a
+  tree-stage trial with the gate delays bounded still had clock pins up to
+  508.7 ps at SS); sign-off's own clock checks and every timing check pass
+  (`runs/r09_release.rst`).
 - Setup at SS has 1.2 ps to spare, on the merge's P registers.
 - The ECO stage's hold patch stays off: routing only the patched nets was
   tried twice, and the detailed router took every net of the block both
