@@ -21,7 +21,10 @@ the same (macros dark grey, unnamed combinational cells light grey);
 Signed off: sign-off of run r09 gives SIGNOFF PASS at `bse` (28 checks
 passed, the pending list empty). Run r09 was one `make signoff RECORD=1`
 from a clean checkout at 543e5b9 with an empty build folder, uninterrupted;
-every figure below comes from it (`runs/r09_release.rst`). One own check
+every figure below comes from it (`runs/r09_release.rst`). Since then
+the tree stage's script was refactored (e98ba3f) without a change of
+function: the stage rerun on r09's placement gave r09's figures at every
+step. One own check
 fails: `check-clock-tree` measures 145.6 ps of clock skew and 519.9 ps of
 insertion delay at SS against the plan's budgets of 100 ps and 500 ps,
 because the tree stage now delays the clocks of 15 gated register groups on
