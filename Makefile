@@ -278,12 +278,22 @@ check-floorplan: $(CHECK_ODB) $(BUILD)/2_1_floorplan.odb
 	PLACED_ODB=$(CHECK_ODB) FLOORPLAN_ODB=$(BUILD)/2_1_floorplan.odb FLOORPLAN_SETTINGS=$(CHECK_SETTINGS) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must reject settings that put the command pins on the west edge.
+# The check must reject settings that put the command pins on the west edge,
+# and a database whose east buses lie in name order, not bit order.
 check-floorplan-fault: $(BUILD)/3_1_global_place.odb
 	! $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$< CHECK_SETTINGS=tests/cases/floorplan_command_pins_west.tcl \
 	  > $(BUILD)/logs/check_floorplan_fault.log 2>&1
 	grep -q "cmd_valid.*edge" $(BUILD)/logs/check_floorplan_fault.log
 	@echo "check-floorplan-fault: the bad settings were rejected"
+	mkdir -p $(BUILD)/faults
+	GOOD_ODB=$< BAD_ODB=$(BUILD)/faults/east_bits_name_order.odb \
+	  $(OPENROAD) tests/cases/floorplan_east_bits_name_order.tcl > $(BUILD)/logs/check_floorplan_order_case.log 2>&1
+	! $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/faults/east_bits_name_order.odb \
+	  > $(BUILD)/logs/check_floorplan_order_fault.log 2>&1
+	grep -q "FAIL port bus cmd_data: bits out of bit order along the east edge" $(BUILD)/logs/check_floorplan_order_fault.log
+	grep -q "FAIL port bus res_data: bits out of bit order along the east edge" $(BUILD)/logs/check_floorplan_order_fault.log
+	grep -q "FAIL every bus in bit order along its edge (.* 2 out of order)" $(BUILD)/logs/check_floorplan_order_fault.log
+	@echo "check-floorplan-fault: the east buses in name order were rejected"
 
 EARLY_ODB ?= $(BUILD)/3_place.odb
 early: $(EARLY_ODB)

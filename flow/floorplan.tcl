@@ -173,14 +173,20 @@ dict for {stream members} $streams {
   }
 }
 
-# East: command then result, at the north end above the heap
+# East: command then result, at the north end above the heap, each bus in
+# bit order from the north (bit 0 first)
 set names {}
 foreach group {cmd_valid cmd_ready cmd_data res_valid res_ready res_last res_data} {
+  set members {}
   foreach name [dict get $ports east] {
     if {[regexp "^${group}(\\\[(\\d+)\\\])?\$" $name -> - bit]} {
-      lappend names [list $group [expr {$bit eq "" ? 0 : $bit}] $name]
+      lappend members [list $group [expr {$bit eq "" ? 0 : $bit}] $name]
     }
   }
+  set names [concat $names [lsort -integer -index 1 $members]]
+}
+if {[llength $names] != [llength [dict get $ports east]]} {
+  error "floorplan: [expr {[llength [dict get $ports east]] - [llength $names]}] east ports belong to no group"
 }
 set east_top [expr {$core_top - 1.0}]
 set east_bottom [expr {$east_top - $east_pin_span}]
@@ -191,15 +197,34 @@ foreach member $names y [spread [llength $names] $east_top $east_bottom 0.012 0.
   place_pin -pin_name [lindex $member 2] -layer $pin_layer_horizontal -location [list [expr {$die_width - 0.096}] $y] -pin_size {0.192 0.024} -force_to_die_boundary
 }
 
-# North: clock in the middle, reset and scan beside it
-set names [lsort -dictionary [dict get $ports north]]
-set names [concat clk [lsearch -all -inline -not -exact $names clk]]
-set middle [expr {$die_width / 2}]
-set offsets {0}
-for {set i 1} {$i < [llength $names]} {incr i} {
-  lappend offsets [expr {($i % 2 ? 1 : -1) * (($i + 1) / 2) * $north_pin_pitch}]
+# North: clock in the middle; scan enable, then the scan inputs in bit order,
+# running west of it; reset, then the scan outputs in bit order, running east
+set sides {west {} east {}}
+foreach {side group} {west scan_en west scan_in east rst_n east scan_out} {
+  set members {}
+  foreach name [dict get $ports north] {
+    if {[regexp "^${group}(\\\[(\\d+)\\\])?\$" $name -> - bit]} {
+      lappend members [list [expr {$bit eq "" ? 0 : $bit}] $name]
+    }
+  }
+  foreach member [lsort -integer -index 0 $members] {
+    dict lappend sides $side [lindex $member 1]
+  }
 }
-foreach name $names offset $offsets {
+if {[llength [dict get $sides west]] + [llength [dict get $sides east]] + 1 != [llength [dict get $ports north]]
+    || "clk" ni [dict get $ports north]} {
+  error "floorplan: the north ports are not clk, scan_en, scan_in, rst_n and scan_out"
+}
+set middle [expr {$die_width / 2}]
+set placements [list clk 0]
+foreach {side sign} {west -1 east 1} {
+  set i 0
+  foreach name [dict get $sides $side] {
+    incr i
+    lappend placements $name [expr {$sign * $i * $north_pin_pitch}]
+  }
+}
+foreach {name offset} $placements {
   set x [expr {0.012 + round(($middle + $offset - 0.012) / 0.048) * 0.048}]
   place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x [expr {$die_height - 0.096}]] -pin_size {0.024 0.192} -force_to_die_boundary
 }

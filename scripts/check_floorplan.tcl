@@ -250,7 +250,7 @@ foreach bterm [$block getBTerms] {
   } else {
     set edge inside
   }
-  dict set pins $name [list $edge [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict set pins $name [list $edge [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 judge [expr {$high_layers == 0}] "no port above $target_top_layer"
 set misplaced 0
@@ -262,6 +262,49 @@ dict for {name pin} $pins {
   }
 }
 judge [expr {$misplaced == 0}] "every port on its target edge ($misplaced misplaced)"
+
+# Every bus in bit order along its edge: pin centres strictly rising or
+# strictly falling with the bit number (y on the west and east edges, x on the
+# north and south edges)
+set buses {}
+dict for {name pin} $pins {
+  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+    lassign $pin edge y x
+    dict lappend buses $bus [list $bit $edge [expr {$edge in {north south} ? $x : $y}]]
+  }
+}
+set scrambled 0
+dict for {bus members} $buses {
+  set members [lsort -integer -index 0 $members]
+  set edges [lsort -unique [lmap member $members {lindex $member 1}]]
+  set rising 0
+  set falling 0
+  set first_break {}
+  for {set i 1} {$i < [llength $members]} {incr i} {
+    lassign [lindex $members [expr {$i - 1}]] bit_a - pos_a
+    lassign [lindex $members $i] bit_b - pos_b
+    if {$pos_b > $pos_a} {
+      incr rising
+    } else {
+      incr falling
+    }
+  }
+  if {[llength $edges] != 1 || ($rising > 0 && $falling > 0)} {
+    # Name the first pair that runs against the bus's main direction
+    set main [expr {$rising >= $falling ? 1 : -1}]
+    for {set i 1} {$i < [llength $members]} {incr i} {
+      lassign [lindex $members [expr {$i - 1}]] bit_a - pos_a
+      lassign [lindex $members $i] bit_b - pos_b
+      if {($pos_b - $pos_a) * $main <= 0} {
+        set first_break [format "%s\[%d\] at %.3f um, %s\[%d\] at %.3f um" $bus $bit_a [um $pos_a] $bus $bit_b [um $pos_b]]
+        break
+      }
+    }
+    puts "FAIL port bus $bus: bits out of bit order along the [join $edges /] edge ($rising steps one way, $falling the other; first: $first_break)"
+    incr scrambled
+  }
+}
+judge [expr {$scrambled == 0 && [dict size $buses] > 0}] "every bus in bit order along its edge ([dict size $buses] buses, $scrambled out of order)"
 
 # Postings in stream order, stream 0 at the north end, each stream together
 set spans {}
