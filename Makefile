@@ -304,11 +304,15 @@ clean-flow:
 
 FORCE:
 
+# ECO 1
+include eco/eco1.mk
+
 # TESTS
 # The project's test command: model tests, heap unit bench, signoff's
 # function checks, the flow through global placement with the floorplan
 # check and its fault case, the early constraint check on the placed
-# database, and the root latency checks with their mutants.
+# database, the root latency checks with their mutants, and ECO 1's model,
+# bench, four-state and function checks on its patched copy.
 SIGNOFF_JOBS ?= 6
 test:
 	python3 -m pytest -q model/test_model.py
@@ -319,6 +323,7 @@ test:
 	$(MAKE) check-floorplan-fault
 	signoff run signoff/bse.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff/early
 	$(MAKE) bench-latency bench-latency-fault
+	$(MAKE) eco1-test eco1-test-fault
 .PHONY: test
 
 # ROOT LATENCY
