@@ -6,7 +6,8 @@ The plan was reviewed before any design work, and the findings were worked
 through from the requirements and the plan alone. Each finding is a concrete
 case that fails under the plan as it stood, and the plan was fixed for every
 one. DR-1 to DR-12 come from the first review. The revised plan was reviewed
-again in the same way, which gave SR-1 to SR-3. Bench runs are named by their
+again in the same way, which gave SR-1 to SR-3. The plan of ECO 1 (64-byte
+result bursts) was reviewed in the same way, which gave ER-1 to ER-5. Bench runs are named by their
 ``+test`` argument.
 
 .. list-table::
@@ -146,3 +147,48 @@ again in the same way, which gave SR-1 to SR-3. Bench runs are named by their
      - post_ready is registered from the FIFO's next occupancy, with the
        cycle's push and pop counted.
      - +test=workload, +test=backpressure
+   * - ER-1
+     - The incremental reroute of the main flow's ECO stage (destroy the
+       changed nets' wires, incremental global route, detailed route) ran
+       the router over every net of the block in runs r07 and r08, so the
+       ECO's bound of 1% of the nets rerouted failed by method.
+     - high
+     - The ECO routes in a scratch session read from DEF, with every other
+       routed net made special, and copies the changed nets' wiring into the
+       patched database.
+     - sign-off goal nets_rerouted of ``bse_eco1``
+   * - ER-2
+     - A frozen ``except`` entry that names an added gate matches no change
+       of a start cell and fails sign-off, and a start cell resized by
+       timing repair fails the placement item.
+     - medium
+     - ``except`` names only the removed start cells and the added
+       register, written from the netlist stage's report and checked on
+       every run. Repair is limited to the ECO's own cells.
+     - ``make eco1-frozen-check``; sign-off frozen and goal cells_resized
+   * - ER-3
+     - A new flop stitched onto another chain makes the chain lengths
+       915 to 917, or changes the inversion parity of two chains in the
+       scan table, and the scan shift simulation cannot see parity.
+     - medium
+     - The added register takes the removed register's cell, site, clock
+       net and scan slot.
+     - ``make eco1-scan-compare`` and its fault case
+   * - ER-4
+     - The model tests assert 16 beats for n = 1 and 32, and the four-state
+       bench passes only on 16, while the four-state check reads the
+       locked ``rtl/``.
+     - medium
+     - The ECO's patches change the model, its tests, the benches and the
+       cases in a copy, and the four-state check runs in the copy on the
+       patched RTL.
+     - ``make eco1-test eco1-test-fault``
+   * - ER-5
+     - Sign-off's DRC draws 36 of the die's 176 windows a seed, weighted by
+       wiring, so one run leaves most windows undrawn, and full coverage
+       takes about 25 to 30 seeds.
+     - medium
+     - Seeds are run on the release's GDS, each in a folder of its own,
+       until every window has been drawn, and the windows are tabled per
+       seed.
+     - ``scripts/drc_seeds.sh``, ``scripts/drc_windows.py``

@@ -11,6 +11,35 @@ plan.
 The measured figures below come from run r10, whose sign-off passed
 (SIGNOFF PASS at ``bse``) with every own check passing.
 
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - release
+     - change
+   * - 1.0
+     - first sign-off (run r10)
+   * - 1.0.1
+     - the east buses' pins in bit order, the north edge's scan buses too;
+       the RTL is 1.0's (run r11)
+   * - 1.1
+     - result bursts of 8 beats (64 bytes), where 1.0 sent 16, made as a
+       functional ECO on 1.0.1's routed database
+
+At the result port, 1.1 differs from 1.0 only in the burst length: 8 beats a
+burst, ``res_last`` on beat 8, up to 64 bursts a query, a query without
+results returns one burst of 8 padding beats, and the error flag clears when
+beat 8 of the final burst is accepted (interface specification, section
+Bursts in release 1.0). A NoC port that takes bursts of 64 bytes needs 1.1.
+Release 1.1 keeps 1.0.1's outline, pins, pin order, placement and clock
+tree. Its new register (``u_result.bursts_left[5]_reg``) takes the scan slot
+of the register it replaces (``u_result.beat[3]_reg``), so every scan chain
+keeps its length and inversion parity and the scan table below holds for
+both.
+
 Outline and layers
 ==================
 
@@ -28,11 +57,14 @@ Pins
 Every signal pin is a 0.192 x 0.024 um rectangle on M4 at the west or east
 edge, or a 0.024 x 0.192 um rectangle on M5 at the north edge. Pins are
 placed by the floorplan script and are fixed. Positions below are pin
-centres from the block's origin in the r10 layout (the floorplan of r09).
-The abstract gives the
-exact position of every pin. Note that the bits of a bus follow the pin
-placer's name order (``cmd_data[0]``, ``cmd_data[10]``, ``cmd_data[11]``
-and so on), not their numeric order.
+centres from the block's origin in release 1.0.1 (the floorplan of run r11),
+which the ECO of release 1.1 keeps. The abstract gives the exact position of
+every pin. The bits of every bus run in bit order along their edge: on the
+east edge from bit 0 at the north end, on the north edge outwards from
+``clk``. Release 1.0 placed the bits of ``cmd_data`` and ``res_data`` in
+name order (``cmd_data[0]``, ``cmd_data[10]``, ``cmd_data[11]`` and so on)
+and the scan bits alternately either side of ``clk``; 1.0.1 corrects both,
+and the floorplan check rejects a bus out of bit order.
 
 .. list-table::
    :header-rows: 1
@@ -56,17 +88,19 @@ and so on), not their numeric order.
      - ``cmd_*``, ``res_*``
      - 133
      - y = 126.204 to 150.204 um
-     - ``cmd_valid``, ``cmd_ready`` and ``cmd_data`` from the north corner
-       down to y = 138.4 um, then ``res_valid``, ``res_ready``,
-       ``res_last`` and ``res_data``, 0.144 or 0.192 um apart
+     - ``cmd_valid``, ``cmd_ready``, then ``cmd_data[0]`` (y = 149.820 um)
+       to ``cmd_data[63]`` (y = 138.396 um), then ``res_valid``,
+       ``res_ready``, ``res_last``, then ``res_data[0]`` (y = 137.676 um)
+       to ``res_data[63]`` (y = 126.204 um), 0.144 or 0.192 um apart
    * - north
      - M5
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 19
      - x = 50.076 to 58.716 um
-     - 0.48 um apart, ``clk`` at x = 54.396 um with ``scan_en`` west of it
-       and ``rst_n`` east of it, odd scan bits to the west and even bits to
-       the east
+     - 0.48 um apart, ``clk`` at x = 54.396 um; west of it ``scan_en``,
+       then ``scan_in[0]`` (x = 53.436 um) to ``scan_in[7]``
+       (x = 50.076 um); east of it ``rst_n``, then ``scan_out[0]``
+       (x = 55.356 um) to ``scan_out[7]`` (x = 58.716 um)
 
 The postings decoder is expected to abut the west edge, and the command and
 result ports reach the NoC port across the engine row.

@@ -90,8 +90,8 @@ Drain and bursts
 CLOSE waits until every active stream's last posting has been popped by the
 merge and the pipeline, candidate queue and heap are empty. The heap is then
 drained lowest key first by replacing the root with DRAINED (all ones) k times.
-EMPTY entries are skipped and the real ones are packed into 16-beat result
-bursts of 128 bytes. The last burst of a query is padded and flagged, so a
+EMPTY entries are skipped and the real ones are packed into result bursts of
+8 beats (64 bytes) in release 1.1, 16 beats (128 bytes) in 1.0 (see ECO 1). The last burst of a query is padded and flagged, so a
 query with no results still returns one burst. A sweep then writes EMPTY to
 every heap entry before the next OPEN can be taken.
 
@@ -994,6 +994,113 @@ Postings
 Doc IDs are strictly increasing within a stream, every active stream ends with
 a last posting or an end marker, and no posting with doc ID 0xFFFFFF has last
 clear. The outcome of a breach is not defined.
+
+
+ECO 1: 64-byte result bursts
+============================
+
+The NoC's result channel takes bursts of at most 64 bytes from the chip's next
+revision, so release 1.1 sends bursts of 8 beats where 1.0 sent 16 (the
+interface specification, section Bursts in release 1.0). The change is made
+as a functional ECO on release 1.0.1's routed database, and the frozen design
+stays buildable as it is: ``rtl/`` is locked at 1.0, and ``make`` applies the
+patches in ``eco/`` to a copy of the RTL, model, benches and cases under
+``build/eco1/src``.
+
+In the result unit the beat count loses its top bit, since it counts to 8,
+and the burst count gains one, since k = 511 now needs 64 bursts. Nothing
+else in the RTL changes.
+
+Cones
+-----
+
+The copy is synthesized by the released script. ``scripts/eco_cones.py``
+compares the two synthesis netlists endpoint by endpoint (flop D pins, clock
+gate enables, macro inputs, output ports), over the function of each fan-in
+cone back to flops, ports and macros. An endpoint has changed when its cone
+reads the removed or the added flop, or when random patterns on the cone's
+leaves give other values than before. Synthesis maps the whole block again, so
+cones are compared by function and not by their gates; eight rounds of 8,192
+patterns are used, seven of them biased towards 0 or 1 a leaf, so that
+conditions on many leaves (a counter at its last value) are met often. A
+function that differs only under rarer conditions would be missed here, and
+sign-off's equivalence check is what proves the result. Flops left with
+generated names (recoded state bits of the command unit) are paired by their
+D functions first.
+
+Ten endpoints change: ``bursts_left[5:0]``, ``packing_done``, ``res_last``
+and ``res_data[62:61]``. Their cones in the patched synthesis hold 75 gates,
+and they read 48 flop outputs and the port ``res_ready``. ``beat[3]`` is
+removed and ``bursts_left[5]`` added; both are clocked by the result unit's
+gated clock.
+
+Flow
+----
+
+``make eco1`` runs these stages on a copy of release 1.0.1's
+``6_final.odb``, each in ``eco/`` and each rerun when its inputs' content
+changes:
+
+- Netlist (``eco1_netlist.tcl``). Fill is removed. The changed registers'
+  D pins are freed. ``bursts_left[5]_reg`` is created on the removed
+  ``beat[3]_reg``'s site, with its footprint, leaf clock net, scan enable
+  and scan slot (scan in, and its output net to the next flop's scan in), so
+  every chain keeps its length and inversion parity. Gates whose outputs
+  then reach no pin are swept back to the registers. The 75 gates are
+  created from the patched netlist; a flop output is found by its register's
+  name and ``res_ready`` after its input buffers.
+- Placement (``eco1_place.tcl``). Every start cell is locked. Each new gate
+  starts at the centre of the pins it connects to, and the detailed placer
+  fits it into the nearest free sites.
+- Routing (``eco1_route.py``). The nets whose pins changed are routed, with
+  the nets that have wires over a new gate's pin layers (M1, V1, M2, V2),
+  since those would block the pins. A scratch session reads the patched
+  layout from DEF with every other routed net made special (its segments,
+  vias and patches as special wires), so the router takes them as fixed,
+  and routes the rest. Their wiring is then copied opcode by opcode into the
+  patched database. Where a router marker names a held net, that net is
+  freed and the stage runs again (at most three rounds). The incremental
+  recipe of the main flow's ECO stage is not used, because the router then
+  took every net of the block (runs r07 and r08).
+- Final views, by the released ``flow/final.tcl`` and ``flow/stream_gds.py``:
+  fill, the database and DEF before extraction, extraction, the GDS.
+
+Timing repair on the ECO's nets, if it is needed, is limited to
+same-footprint flavour swaps and delay cells in free sites.
+
+Targets
+-------
+
+The ECO's targets are goals of level ``bse_eco1``, set from the patch before
+the first run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - bound
+     - derivation
+   * - cells moved
+     - 0
+     - every start cell is locked
+   * - cells added
+     - at most 76
+     - the 75 gates of the changed cones in the patched synthesis and the
+       added register
+   * - cells removed
+     - at most 76
+     - no more than the changed cones hold; the start database's cones of
+       the same registers are swept, with their hold and repair buffers
+   * - nets rerouted
+     - at most 621
+     - 1% of the block's 62,150 signal nets
+
+Sign-off's ``[frozen]`` keeps ports, pins, pin order, outline, placement and
+the clock tree from the start database. Its ``except`` list names the removed
+gates, the removed register and the added register; ``eco/eco1_frozen.py``
+writes it from the netlist stage's report and checks it on every run. The
+timing, layout and deck checks are those of ``bse``, with no relaxed margin.
 
 
 Status
