@@ -249,10 +249,12 @@ OWN_CHECKS += power-ratio power-ratio-fault
 # A release run records its figures in runs/signoff.csv: make signoff RECORD=1
 SIGNOFF_THREADS := 8
 SIGNOFF_RECORD := $(if $(RECORD),--record)
+# Release 1.1's ECO is built on the frozen design's database and signed off after it.
 signoff: $(BUILD)/6_final.gds $(BUILD)/route.png $(BUILD)/congestion.png
 	@status=0; \
 	signoff run signoff/bse.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # REPORTS AND PICTURE

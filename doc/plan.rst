@@ -1058,8 +1058,13 @@ changes:
   layout from DEF with every other routed net made special (its segments,
   vias and patches as special wires), so the router takes them as fixed,
   and routes the rest. Their wiring is then copied opcode by opcode into the
-  patched database. Where a router marker names a held net, that net is
-  freed and the stage runs again (at most three rounds). The incremental
+  patched database. The router checks no corner spacing against special
+  wires, so the router's own checker (``drt::check_drc``) then runs over the
+  new wiring in the patched database, where every net is a plain net again.
+  Where a router marker or a checker marker names a held net beside a
+  rerouted one, that net is freed and the stage runs again (at most four
+  rounds). On r10's database the first round left 26 corner spacing markers
+  at sign-off and 4 router markers, all against held nets. The incremental
   recipe of the main flow's ECO stage is not used, because the router then
   took every net of the block (runs r07 and r08).
 - Final views, by the released ``flow/final.tcl`` and ``flow/stream_gds.py``:

@@ -93,14 +93,20 @@ $(ECO1)/eco1_2_place.odb: $(ECO1)/place.sha256
 	@grep "^eco1 place:" $(ECO1)/logs/place.log
 
 $(ECO1)/route.sha256: $(ECO1)/eco1_2_place.odb FORCE
-	$(call eco1_stamp,$< $(BUILD)/6_final.odb eco/eco1_route.py $(PLATFORM) flow/settings/place.tcl flow/settings/route.tcl)
-# A round that leaves router markers against held nets frees them for the next
-ECO1_ROUTE_ROUNDS := 3
+	$(call eco1_stamp,$< $(BUILD)/6_final.odb eco/eco1_route.py eco/eco1_route_check.tcl $(PLATFORM) flow/settings/place.tcl flow/settings/route.tcl)
+# A round that leaves router markers against held nets, or check markers
+# between a rerouted and a held net, frees those held nets for the next
+ECO1_ROUTE_ROUNDS := 4
 $(ECO1)/eco1_3_route.odb: $(ECO1)/route.sha256
 	@rm -f $(ECO1)/route_release.txt
 	@for round in $$(seq $(ECO1_ROUTE_ROUNDS)); do \
 	  echo "== eco1 route, round $$round"; \
 	  $(ECO1_ENV) openroad -python -exit eco/eco1_route.py > $(ECO1)/logs/route_$$round.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 3 ]; then \
+	    $(ECO1_ENV) $(OPENROAD) eco/eco1_route_check.tcl > $(ECO1)/logs/route_check_$$round.log 2>&1; check=$$?; \
+	    grep "^eco1 route check:" $(ECO1)/logs/route_check_$$round.log; \
+	    if [ $$check -eq 3 ]; then status=3; elif [ $$check -ne 0 ]; then status=$$check; fi; \
+	  fi; \
 	  cp $(ECO1)/reports/route.txt $(ECO1)/reports/route_$$round.txt; \
 	  [ $$status -eq 3 ] || break; \
 	done; \
@@ -125,7 +131,13 @@ $(ECO1)/route_image.sha256: $(ECO1)/6_final.gds FORCE
 $(ECO1)/route.png: $(ECO1)/route_image.sha256
 	$(call eco1_stage,route_image,$(PYTHON_EXE) flow/route_images.py routed $(ECO1)/6_final.gds $@)
 
-eco1: eco1-frozen-check $(ECO1)/6_final.gds
+# The layout with the ECO's cells marked, whole and enlarged
+$(ECO1)/image.sha256: $(ECO1)/6_final.odb FORCE
+	$(call eco1_stamp,$< $(BUILD)/6_final.odb eco/eco1_image.tcl eco/eco1_image.py)
+$(ECO1)/eco1_layout.png: $(ECO1)/image.sha256
+	$(call eco1_stage,image,$(ECO1_ENV) $(OPENROAD) eco/eco1_image.tcl)
+
+eco1: eco1-frozen-check $(ECO1)/6_final.gds $(ECO1)/eco1_layout.png
 .PHONY: eco1
 
 # SIGN-OFF
@@ -159,3 +171,9 @@ eco1-scan-compare-fault:
 .PHONY: eco1-scan-compare eco1-scan-compare-fault
 
 include eco/eco1_test.mk
+
+# HAND-OFF VIEWS
+# The release views of 1.1, built and read back as for 1.0, in build/eco1/views
+eco1-views: eco1
+	$(MAKE) --no-print-directory views views-readback views-readback-fault BUILD=$(ECO1)
+.PHONY: eco1-views

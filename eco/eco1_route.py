@@ -47,6 +47,17 @@ def def_patches(path):
     return patches
 
 
+def wire_shapes(wire):
+    """Each segment and via of a wire, with the path point it stands on."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape.shape, shape.point
+
+
 def pin_places(net):
     """Where a net's pins are: a pin counts by its cell's master, place and orientation."""
     places = []
@@ -98,27 +109,21 @@ for net in patched_block.getNets():
     wire = net.getWire()
     if wire is None or net.getName() in changed_set or net.isSpecial():
         continue
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
     blocking = False
-    while not blocking and paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() if item.getTechVia() is not None else item.getVia()
-                names = (via.getBottomLayer().getName(), via.getTopLayer().getName())
-                layer_names = ("V1",) if names == ("M1", "M2") else ("V2",) if names == ("M2", "M3") else ()
-            else:
-                layer_names = (item.getTechLayer().getName(),)
-            if not any(name in PIN_LAYERS for name in layer_names):
-                continue
-            box = item.getBox()
-            rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-            if overlaps(rect, region) and any(overlaps(rect, cell) for cell in new_boxes):
-                blocking = True
-                break
+    for item, _ in wire_shapes(wire):
+        if item.isVia():
+            via = item.getTechVia() if item.getTechVia() is not None else item.getVia()
+            names = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+            layer_names = ("V1",) if names == ("M1", "M2") else ("V2",) if names == ("M2", "M3") else ()
+        else:
+            layer_names = (item.getTechLayer().getName(),)
+        if not any(name in PIN_LAYERS for name in layer_names):
+            continue
+        box = item.getBox()
+        rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if overlaps(rect, region) and any(overlaps(rect, cell) for cell in new_boxes):
+            blocking = True
+            break
     if blocking:
         neighbours.append(net.getName())
 log(f"nets over the new cells' pins: {len(neighbours)}")
@@ -126,7 +131,10 @@ log(f"nets over the new cells' pins: {len(neighbours)}")
 released = []
 release_file = f"{eco}/route_release.txt"
 if os.path.exists(release_file):
-    released = [line.strip() for line in open(release_file) if line.strip()]
+    released = sorted({line.strip() for line in open(release_file) if line.strip()})
+    unknown = [name for name in released if patched_block.findNet(name) is None]
+    if unknown:
+        sys.exit(f"eco1 route: released nets not in the database: {' '.join(unknown)}")
     log(f"held nets released after an earlier round's markers: {len(released)}: {' '.join(released)}")
 changed = sorted(set(changed) | set(neighbours) | set(released))
 log(f"nets to route: {len(changed)} ({100.0 * len(changed) / signal_nets:.2f}% of the signal nets)")
@@ -159,24 +167,14 @@ for net in scratch_block.getNets():
     if wire is None or net.getName() in changed_set or net.isSpecial():
         continue
     special = odb.dbSWire_create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                box = item.getBox()
-                x = (box.xMin() + box.xMax()) // 2
-                y = (box.yMin() + box.yMax()) // 2
-                tech_via = item.getTechVia()
-                via = tech_via if tech_via is not None else item.getVia()
-                origin = shape.point
-                odb.dbSBox_create(special, via, origin.getX(), origin.getY(), "NONE")
-            else:
-                box = item.getBox()
-                odb.dbSBox_create(special, item.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    for item, origin in wire_shapes(wire):
+        if item.isVia():
+            tech_via = item.getTechVia()
+            via = tech_via if tech_via is not None else item.getVia()
+            odb.dbSBox_create(special, via, origin.getX(), origin.getY(), "NONE")
+        else:
+            box = item.getBox()
+            odb.dbSBox_create(special, item.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
     # Patches (RECT) are on no path: they come from the DEF
     for layer, x, y, x1, y1, x2, y2 in held_patches.get(net.getName(), []):
         odb.dbSBox_create(special, scratch_tech.findLayer(layer), x + x1, y + y1, x + x2, y + y2, "NONE")
@@ -211,8 +209,8 @@ if markers:
         with open(release_file, "a") as handle:
             handle.write("\n".join(held_named) + "\n")
         log(f"held nets named by markers, free in the next round: {' '.join(held_named)}")
-        report.close()
-        sys.exit(3)
+else:
+    held_named = []
 tcl(f"write_def {eco}/eco1_3_scratch.def")
 
 # SPLICE
@@ -311,7 +309,26 @@ if unrouted:
     log(f"changed nets left unrouted: {len(unrouted)}: {' '.join(unrouted[:20])}")
 with open(f"{eco}/reports/rerouted_nets.txt", "w") as listing:
     listing.write("\n".join(sorted(changed)) + "\n")
+
+# The area of the new wiring, for the check that follows
+corners = []
+for name in changed:
+    wire = patched_block.findNet(name).getWire()
+    if wire is None:
+        continue
+    for item, _ in wire_shapes(wire):
+        box = item.getBox()
+        corners.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+margin = 1000
+with open(f"{eco}/reports/route_box.txt", "w") as listing:
+    listing.write(" ".join(str(value) for value in (
+        min(corner[0] for corner in corners) - margin, min(corner[1] for corner in corners) - margin,
+        max(corner[2] for corner in corners) + margin, max(corner[3] for corner in corners) + margin)) + "\n")
 odb.write_db(patched_db, f"{eco}/eco1_3_route.odb")
 report.close()
-if unrouted or markers:
+if unrouted:
+    sys.exit(1)
+if held_named:
+    sys.exit(3)
+if markers:
     sys.exit(1)
