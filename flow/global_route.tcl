@@ -38,7 +38,10 @@ read_constraints
 corner_slacks "global_route: routed"
 
 # REPAIR ON ROUTED PARASITICS
-repair_design
+# Slew is repaired to a margin under the limit. In r11 sign-off read up to
+# 330 ps at SS and 368 ps at FF against the 320 ps limit, on the sinks of one
+# 63-sink buffer net after routing.
+repair_design -slew_margin $route_slew_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

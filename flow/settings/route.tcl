@@ -4,6 +4,7 @@ set route_threads 8                      ;# fixed, so that routing repeats exact
 # GLOBAL ROUTING
 set routing_layer_adjustment 0.25
 set route_setup_margin_ps 5
+set route_slew_margin_pct 15             ;# r11: up to 15% over the limit at FF after extraction
 set route_hold_margin_ps 10             ;# extraction took 9 ps more in r05
 set route_hold_buffer_percent 1
 set route_repair_iterations 100          ;# a move takes about 6 s here, so the stage stays near ten minutes
