@@ -12,11 +12,13 @@ foreach inst [$block getInsts] {
 }
 
 # Scan inputs and scan_out ports reached from a net through buffers and
-# inverters, each with the count of inverters on the way
+# inverters, each with the count of inverters on the way. Timing repair can
+# leave long buffer chains on a flop's output (r11: over 20 in a row ahead of
+# a scan input), so the search goes deep.
 proc successors {net} {
   set found {}
   set front [list $net 0]
-  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
+  for {set depth 0} {$depth < 256 && [llength $front] > 0} {incr depth} {
     set next_front {}
     foreach {net inversions} $front {
       foreach bterm [$net getBTerms] {
