@@ -140,3 +140,14 @@ area without taps and macros.
      - 0 from the router and at sign-off
      - 8,603
      - `r10 <r10_release.rst>`_
+   * - r11
+     - 3219c9a
+     - GDS and ``make signoff`` (SIGNOFF FAIL on maximum slew and port
+       skew; own scan checks failed on the check's search depth)
+     - +3.2
+     - 0
+     - +17.8 at SS, +4.2 at FF
+     - 0
+     - 0 from the router and at sign-off
+     - 8,595
+     - `r11 <r11_release.rst>`_

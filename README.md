@@ -16,19 +16,35 @@ the same (macros dark grey, unnamed combinational cells light grey);
 `runs/r10_route.png` shows the routed layout of r10 and
 `runs/r10_congestion.png` the global route's use of each layer.
 
+## Releases
+
+| Release | Content | Commit | Run | Sign-off |
+|---|---|---|---|---|
+| 1.0 | first release | 81305f7 | r10 | SIGNOFF PASS at `bse`, every own check passing |
+| 1.0.1 | 1.0 with the east and north buses' pins in bit order | 3219c9a | r11 | not signed off: SIGNOFF FAIL on maximum slew (one 63-sink net, up to 368 ps against 320 ps) and port skew (47.2 ps against 46.9 ps); both causes are fixed in the flow, and its release run is still to come |
+| 1.1 | ECO 1, result bursts of 64 bytes, as a functional ECO on 1.0.1's routed database | none yet | none yet | open: the ECO's flow and tests are in place and were tried on r10's database (see ECO 1 below) |
+
 ## Status
 
-Signed off: sign-off of run r10 gives SIGNOFF PASS at `bse` (28 checks
-passed, the pending list empty), and every own check passes, so
+Signed off: release 1.0. Sign-off of run r10 gives SIGNOFF PASS at `bse`
+(28 checks passed, the pending list empty), and every own check passes, so
 `make signoff` exits without error. Run r10 was one `make signoff RECORD=1`
 from a clean checkout at 81305f7 with an empty build folder, uninterrupted;
-every figure below comes from it (`runs/r10_release.rst`). Against r09 it
-trims the tree builder's surplus delay buffers and bounds gate skew by the
-plan's clock budgets, which r09 missed (145.6 ps of skew and 519.9 ps of
-insertion delay at SS); r10 measures 87.9 ps and 459.8 ps, and setup at SS
-rose from +1.2 to +12.6 ps. The commits after 81305f7 change no input of a
-flow stage: they add a clock tree depth report, CI's package installation,
-the run's records and the documents.
+every figure in the table below comes from it (`runs/r10_release.rst`).
+
+Run r11 (`runs/r11_release.rst`), one `make signoff RECORD=1` from a clean
+checkout at 3219c9a, built release 1.0.1: r10's RTL with the pins of every
+bus in bit order. It failed two sign-off items. Maximum slew: one placement
+buffer drives 63 sinks over 38 um, and the global route stage's repair
+worked to the limit itself; that repair now keeps a 15% margin. Port skew:
+the flop that ends scan chain 3 moved with the scan pins and sat behind a
+clock gate that gate skew had delayed; gate skew now keeps port registers
+within 30 ps of the registers' mean. Its setup slack at SS was +3.2 ps and
+hold at FF +4.2 ps (r10: +12.6 and +10.6 ps). The scan chain check also
+failed on r11, on its own search depth (16 buffers) against a chain of over
+20 buffers that timing repair had left ahead of a scan input; it now
+searches 256 levels and reads r11's chains as 915 to 916 flops. Figures in
+this README are r10's unless they name r11 or the ECO trial.
 
 The frozen outline is 108.810 x 152.280 um (16,569.6 um2), with a core of
 106.650 x 150.120 um (16,010.3 um2). After freeze the RTL changed with a
@@ -36,6 +52,8 @@ recorded reason: the heap's key compares became prefix trees with a one-hot
 select, because run r05 missed setup by 46.2 ps on that path
 (`runs/r06_tree_trials.rst`). A later change of form only (75f841e) lets
 Icarus read the heap.
+
+Release 1.0, run r10:
 
 | Target | Limit | Measured (r10) | Source |
 |---|---|---|---|
@@ -83,6 +101,45 @@ Open:
   worse (`runs/r08_lane_strips.rst`).
 - Sign-off's DRC ran on 36 of the 176 windows, and power and IR rest on the
   macro power assumed by the specification, so both are estimates.
+
+- Release 1.0.1 has no passing release run yet (r11 failed, above), and
+  release 1.1 none at all; the next `make signoff` from a clean checkout
+  builds both.
+- Sign-off's DRC draws 36 of the die's 176 windows a run. More seeds on
+  r11's GDS (`scripts/drc_seeds.sh`) cover the windows listed in
+  `runs/drc_windows.tsv`; the windows not yet drawn are listed there too.
+
+## ECO 1 (release 1.1)
+
+Release 1.1 shortens the result bursts from 16 beats to 8 (interface
+specification, section Bursts in release 1.0), as a functional ECO on
+1.0.1's routed database (plan, section ECO 1). `rtl/` stays at 1.0; the
+patches in `eco/` are applied to a copy in `build/eco1/src`, synthesized by
+the released script, and `scripts/eco_cones.py` finds the changed
+endpoints: `bursts_left[5:0]`, `packing_done`, `res_last` and
+`res_data[62:61]`, whose cones in the patched synthesis hold 75 gates;
+`beat[3]` is removed and `bursts_left[5]` added in its place, clock net and
+scan slot. `make eco1` runs the netlist, placement, routing and final stages
+on the released database, and `make eco1-signoff` signs off level
+`bse_eco1` with the own checks.
+
+Tried on r10's database (a trial, not a release run): equivalence with the
+patched synthesis and with the patched RTL passed, the frozen items (ports,
+pins, pin order, outline, placement, clock tree) passed, and the goals held
+with 0 start cells moved or resized, 76 cells added, 40 removed and 219 nets
+rerouted (bound 621). Setup at SS stayed +12.6 ps. Sign-off failed routing
+and drc on corner spacing (26 markers, M2 to M4) between rerouted nets and
+the nets held as special wires, which the router does not check. The routing
+stage now checks the new wiring with the router's own checker and frees the
+held nets it names for another round; on the trial each round named about
+24 other held nets, so the loop had not converged after three rounds. This
+is open, with the release of 1.1.
+
+`make test` runs the 1.1 model tests, testbench (with the burst tests of
+n = 0, 1, 7, 8, 9, 16, 17 and 511, the error flag, `res_ready` pauses,
+reset in mid-burst), four-state check and sign-off's function checks on the
+patched copy, and sees the 1.1 bench and four-state check fail on the 1.0
+RTL.
 
 The hand-off views of r10 were built and read back
 (`make views views-readback`, sizes in `runs/r10_release.rst`); the
