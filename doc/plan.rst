@@ -625,6 +625,11 @@ register is delayed past 495 ps at SS on placement parasitics: the final
 extraction of run r09 read the flops 30 to 36 ps earlier than the tree
 stage's estimate, so that bound keeps the delayed groups within the insertion
 budget below, and within the skew budget of an earliest flop near 410 ps.
+A port register (one that an input port feeds or that feeds an output port
+through logic, the scan chain ends among them) is delayed no later than
+30 ps after the registers' mean at SS, since sign-off budgets the ports from
+that mean and allows 46.9 ps of port skew. In run r11 the flop that ends scan
+chain 3 sat behind a gate delayed by two buffers and missed by 0.3 ps.
 
 The tree builder balances every branch against its deepest one with chains
 of delay buffers, and on this design it overshoots. On r09's placement,
@@ -1048,7 +1053,10 @@ changes:
   every chain keeps its length and inversion parity. Gates whose outputs
   then reach no pin are swept back to the registers. The 75 gates are
   created from the patched netlist; a flop output is found by its register's
-  name and ``res_ready`` after its input buffers.
+  name and ``res_ready`` after its input buffers. Where repair has buffered
+  a leaf, the new gate reads the copy (through plain buffers) whose driver is
+  nearest the changed registers, so that the nets rerouted for the new pins
+  stay local.
 - Placement (``eco1_place.tcl``). Every start cell is locked. Each new gate
   starts at the centre of the pins it connects to, and the detailed placer
   fits it into the nearest free sites.
@@ -1063,8 +1071,13 @@ changes:
   new wiring in the patched database, where every net is a plain net again.
   Where a router marker or a checker marker names a held net beside a
   rerouted one, that net is freed and the stage runs again (at most four
-  rounds). On r10's database the first round left 26 corner spacing markers
-  at sign-off and 4 router markers, all against held nets. The incremental
+  rounds). The router's iterations are cut to 12 for the ECO, since its
+  markers against held nets are mended by the next round and not by more
+  iterations. On r10's database the first round left 4 router markers
+  against a held net, and the second, routed clean by the router, 26 corner
+  spacing markers at sign-off, all against held nets; each later round named
+  about 24 other held nets, so the loop had not converged after three rounds.
+  This routing stage is open. The incremental
   recipe of the main flow's ECO stage is not used, because the router then
   took every net of the block (runs r07 and r08).
 - Final views, by the released ``flow/final.tcl`` and ``flow/stream_gds.py``:

@@ -63,7 +63,11 @@ define eco1_stage
 	echo "== eco1 $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(ECO1)/logs/times.txt
 endef
 
-ECO1_ENV := ECO_DIR=$(ECO1) START_ODB=$(BUILD)/6_final.odb
+# Markers against held nets are not the router's to mend, so its iterations
+# are cut short and the next round frees those nets instead (on r10's
+# database the router still held 4 to 8 such markers after 12 to 21 rounds)
+ECO1_DROUTE_ITERATIONS := 12
+ECO1_ENV := ECO_DIR=$(ECO1) START_ODB=$(BUILD)/6_final.odb ECO_DROUTE_ITERATIONS=$(ECO1_DROUTE_ITERATIONS)
 ECO1_LIBS = $(wildcard $(ECO1)/lib/*.lib*) $(foreach macro,fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # Changed cones: the patched synthesis against the released one
@@ -93,7 +97,7 @@ $(ECO1)/eco1_2_place.odb: $(ECO1)/place.sha256
 	@grep "^eco1 place:" $(ECO1)/logs/place.log
 
 $(ECO1)/route.sha256: $(ECO1)/eco1_2_place.odb FORCE
-	$(call eco1_stamp,$< $(BUILD)/6_final.odb eco/eco1_route.py eco/eco1_route_check.tcl $(PLATFORM) flow/settings/place.tcl flow/settings/route.tcl)
+	$(call eco1_stamp,$< $(BUILD)/6_final.odb eco/eco1_route.py eco/eco1_route_check.tcl eco/eco1.mk $(PLATFORM) flow/settings/place.tcl flow/settings/route.tcl)
 # A round that leaves router markers against held nets, or check markers
 # between a rerouted and a held net, frees those held nets for the next
 ECO1_ROUTE_ROUNDS := 4

@@ -167,7 +167,60 @@ foreach cell [lsort $removed_cells] {
 
 # LEAVES
 # Flop and macro outputs are found by name. An input port is taken after its
-# buffers, where the released logic reads it.
+# buffers, where the released logic reads it. Of the nets that carry a leaf
+# through plain buffers (repair's buffer trees, not hold buffers), a new gate
+# reads the one whose driver is nearest the changed registers, so that the
+# nets rerouted for the new pins stay local.
+set xs {}
+set ys {}
+foreach {endpoint net} $eco_endpoints {
+  lassign [split $endpoint /] register pin
+  lassign [[find_inst $register] getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+proc nearest_copy {net} {
+  set best $net
+  set best_distance {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach candidate $front {
+      set functional 0
+      foreach iterm [sinks $candidate] {
+        if {[[$iterm getMTerm] getName] ne "SI"} {
+          set functional 1
+        }
+      }
+      set driver {}
+      foreach iterm [$candidate getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$functional && $driver ne ""} {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $::centre_x) + abs($y - $::centre_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      foreach iterm [sinks $candidate] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+          lappend next [output_net $inst]
+        }
+      }
+    }
+    set front $next
+  }
+  return $best
+}
+
 set leaf_nets {}
 foreach {net leaf} $eco_leaves {
   lassign $leaf kind where
@@ -179,14 +232,14 @@ foreach {net leaf} $eco_leaves {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "eco1: leaf $where has no net"
       }
-      dict set leaf_nets $net [$iterm getNet]
+      dict set leaf_nets $net [nearest_copy [$iterm getNet]]
     }
     PORT {
       set port_net [[$block findBTerm $where] getNet]
       while {[llength [sinks $port_net]] == 1 && [is_buffer [[lindex [sinks $port_net] 0] getInst]]} {
         set port_net [output_net [[lindex [sinks $port_net] 0] getInst]]
       }
-      dict set leaf_nets $net $port_net
+      dict set leaf_nets $net [nearest_copy $port_net]
     }
     default {
       error "eco1: leaf $net of kind $kind has no place in the database"
