@@ -612,8 +612,80 @@ proc names_slack {names limit} {
 # half the difference to their output slack, in whole delay buffers, until
 # its chain reaches the limit.
 set gate_stages [dict create]
+
+# Port registers: those that an input port feeds or that feed an output port
+# through logic, scan chain ends among them. Scan enable reaches every flop
+# and the clock every register, and the scan inputs reach only scan pins,
+# untimed in function mode, so all three are left out.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]}]
+}
+set port_registers [dict create]
+set seen [dict create]
+set front {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni [list clk $scan_enable_port] && ![string match scan_in* [$bterm getName]]
+      && [$bterm getNet] ne "NULL"} {
+    lappend front [$bterm getNet]
+  }
+}
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set port_registers [$inst getName] 1
+      } elseif {![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set front $next
+}
+set seen [dict create]
+set front {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    lappend front [$bterm getNet]
+  }
+}
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set port_registers [$inst getName] 1
+      } elseif {![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  set front $next
+}
+puts "cts: [dict size $port_registers] port registers"
+
 proc skew_gates {label threshold} {
   global block delay_master gate_stages gate_skew_limit_ps gate_skew_latest_ps write_delay_step_ps
+  global port_registers register_mean gate_port_skew_ps
   set limit_stages [expr {int(floor($gate_skew_limit_ps / $write_delay_step_ps))}]
   set shifts {}
   foreach inst [$block getInsts] {
@@ -646,6 +718,14 @@ proc skew_gates {label threshold} {
       set latest [expr {max($latest, $time)}]
     }
     set stages [expr {min($stages, int(floor(($gate_skew_latest_ps - $latest) / $write_delay_step_ps)))}]
+    # and no port register past the registers' mean by more than the port
+    # skew budget leaves (a scan chain end in r11)
+    foreach name $registers {
+      if {[dict exists $port_registers $name]} {
+        set time [slow_arrival $name/CLK]
+        set stages [expr {min($stages, int(floor(($register_mean + $gate_port_skew_ps - $time) / $write_delay_step_ps)))}]
+      }
+    }
     if {$stages > 0} {
       lappend shifts [list $inst $stages $into $out [llength $registers]]
     }

@@ -36,6 +36,8 @@ set gate_skew_latest_ps 495             ;# no delayed register later than this a
                                          ;# r09's final extraction read the flops 30 to 36 ps earlier, which
                                          ;# leaves the plan's 500 ps insertion and, from an earliest flop of
                                          ;# about 410 ps, its 100 ps skew
+set gate_port_skew_ps 30                ;# no port register behind a delayed gate later than the registers' mean
+                                         ;# by more at SS (sign-off's port skew limit is 46.9 ps)
 
 # CLOCK PIN SLEW
 set clock_pin_slew_target_ps 45          ;# at SS on placement parasitics; 71 ps at TT in r05 read 67 ps here
