@@ -621,66 +621,51 @@ proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]}]
 }
-set port_registers [dict create]
-set seen [dict create]
-set front {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni [list clk $scan_enable_port] && ![string match scan_in* [$bterm getName]]
-      && [$bterm getNet] ne "NULL"} {
-    lappend front [$bterm getNet]
-  }
-}
-while {[llength $front] > 0} {
-  set next {}
-  foreach net $front {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        dict set port_registers [$inst getName] 1
-      } elseif {![dict exists $seen [$inst getName]]} {
-        dict set seen [$inst getName] 1
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
+
+# From the given nets through logic cells, forwards (to inputs) or backwards
+# (to outputs), as far as registers
+proc walk_to_registers {front forward} {
+  set found [dict create]
+  set seen [dict create]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          dict set found [$inst getName] 1
+        } elseif {![dict exists $seen [$inst getName]]} {
+          dict set seen [$inst getName] 1
+          foreach other [$inst getITerms] {
+            if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
           }
         }
       }
     }
+    set front $next
   }
-  set front $next
+  return $found
 }
-set seen [dict create]
-set front {}
+
+set inputs {}
+set outputs {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
-    lappend front [$bterm getNet]
+  set name [$bterm getName]
+  if {[$bterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT" && $name ni [list clk $scan_enable_port] && ![string match scan_in* $name]} {
+    lappend inputs [$bterm getNet]
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    lappend outputs [$bterm getNet]
   }
 }
-while {[llength $front] > 0} {
-  set next {}
-  foreach net $front {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        dict set port_registers [$inst getName] 1
-      } elseif {![dict exists $seen [$inst getName]]} {
-        dict set seen [$inst getName] 1
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            lappend next [$input getNet]
-          }
-        }
-      }
-    }
-  }
-  set front $next
-}
+set port_registers [dict merge [walk_to_registers $inputs 1] [walk_to_registers $outputs 0]]
 puts "cts: [dict size $port_registers] port registers"
 
 proc skew_gates {label threshold} {
