@@ -99,15 +99,18 @@ Open:
 - Lane placement as strips in stream order was tried at placement and not
   kept: wire length +15 to 17%, and the lanes' inner and lane-to-sum paths
   worse (`runs/r08_lane_strips.rst`).
-- Sign-off's DRC ran on 36 of the 176 windows, and power and IR rest on the
-  macro power assumed by the specification, so both are estimates.
+- Power and IR rest on the macro power assumed by the specification, so
+  both are estimates.
 
 - Release 1.0.1 has no passing release run yet (r11 failed, above), and
   release 1.1 none at all; the next `make signoff` from a clean checkout
   builds both.
-- Sign-off's DRC draws 36 of the die's 176 windows a run. More seeds on
-  r11's GDS (`scripts/drc_seeds.sh`) cover the windows listed in
-  `runs/drc_windows.tsv`; the windows not yet drawn are listed there too.
+- Sign-off's DRC draws 36 of the die's 176 windows a run. On r11's GDS,
+  16 draws (its own run and 15 more seeds, `scripts/drc_seeds.sh`) covered
+  157 of the 176 windows with no violation beyond the stock rules
+  (`runs/drc_windows.tsv`, `runs/r11_release.rst`). The 19 windows never
+  drawn, 16 of them over macros, are listed there; DRC coverage is open
+  until they are drawn.
 
 ## ECO 1 (release 1.1)
 
