@@ -126,7 +126,8 @@ scan slot. `make eco1` runs the netlist, placement, routing and final stages
 on the released database, and `make eco1-signoff` signs off level
 `bse_eco1` with the own checks.
 
-Tried on r10's database (a trial, not a release run): equivalence with the
+Tried on r10's database with the stages as of c8f49e2 (a trial, not a
+release run): equivalence with the
 patched synthesis and with the patched RTL passed, the frozen items (ports,
 pins, pin order, outline, placement, clock tree) passed, and the goals held
 with 0 start cells moved or resized, 76 cells added, 40 removed and 219 nets
@@ -165,7 +166,10 @@ pytest.
 |---|---|
 | `make test` | the test command: model tests, heap unit bench, the four-state reset check and its fault case, signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with the floorplan check and its fault case, signoff's early check on the placed database, and the root latency checks with their mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages; each reruns when its inputs' content changes |
-| `make signoff` | rebuilds what changed through GDS, then runs `signoff run signoff/bse.toml` and every own check with its fault case; `RECORD=1` records sign-off's figures in `runs/signoff.csv` |
+| `make signoff` | rebuilds what changed through GDS, then runs `signoff run signoff/bse.toml` and every own check with its fault case, then `make eco1-signoff`; `RECORD=1` records sign-off's figures in `runs/signoff.csv` |
+| `make eco1`, `make eco1-signoff`, `make eco1-views` | ECO 1 (release 1.1) on the frozen design's final database: the patched copy and its synthesis, the changed cones, netlist, placement, routing and final stages in `build/eco1`; then sign-off at `bse_eco1` with the own checks; then its hand-off views, read back |
+| `make eco1-test eco1-test-fault` | ECO 1's model tests, testbench, four-state check and sign-off function checks on the patched copy (part of `make test`), and the same bench and four-state check failing on the 1.0 RTL |
+| `scripts/drc_seeds.sh FIRST LAST [PARALLEL] [JOBS]` | sign-off's drc on the final GDS with more seeds, each in its own folder, then the table of windows drawn (`scripts/drc_windows.py`) |
 | `make views` | the hand-off views from the final database (abstract LEF, Liberty and SPEF for each corner, a standalone SDC for each mode, netlist, GDS) in `build/bse/views` |
 | `make views-readback` | reads every view back in OpenROAD and KLayout and writes `build/bse/views/readback.txt` (`views-readback-fault` must see it fail) |
 | `make bench-latency` | the ten testbench runs with the root latency checker bound in (`bench-latency-fault` must see both mutants fail) |
@@ -185,7 +189,9 @@ pytest.
 | `tb/` | top-level testbench and heap unit bench |
 | `tests/cases/` | generated test inputs and expected results |
 | `flow/` | Yosys and OpenROAD scripts, settings by stage, SDC |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations (`bse`, `bse_eco1`) and the locked limits |
+| `eco/` | ECO 1: its patches, stage scripts and make rules |
+| `designs/` | the design file of ECO 1's patched copy |
 | `scripts/` | the project's own checks |
 | `doc/` | plan, interface, design review, verification and integration notes |
 | `runs/` | run table, run records and pictures |
