@@ -106,9 +106,9 @@ Open:
   release 1.1 none at all; the next `make signoff` from a clean checkout
   builds both.
 - Sign-off's DRC draws 36 of the die's 176 windows a run. On r11's GDS,
-  18 draws (its own run and 17 more seeds, `scripts/drc_seeds.sh`) covered
-  159 of the 176 windows with no violation beyond the stock rules
-  (`runs/drc_windows.tsv`, `runs/r11_release.rst`). The 17 windows never
+  19 draws (its own run and 18 more seeds, `scripts/drc_seeds.sh`) covered
+  160 of the 176 windows with no violation beyond the stock rules
+  (`runs/drc_windows.tsv`, `runs/r11_release.rst`). The 16 windows never
   drawn, 15 of them over macros, are listed there; DRC coverage is open
   until they are drawn.
 
