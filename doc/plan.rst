@@ -1061,23 +1061,41 @@ changes:
   starts at the centre of the pins it connects to, and the detailed placer
   fits it into the nearest free sites.
 - Routing (``eco1_route.py``). The nets whose pins changed are routed, with
-  the nets that have wires over a new gate's pin layers (M1, V1, M2, V2),
+  the nets that have wires on the pin layers (M1, V1, M2, V2) over a new
+  gate or over a start cell that a changed net now reaches at a new pin,
   since those would block the pins. A scratch session reads the patched
-  layout from DEF with every other routed net made special (its segments,
-  vias and patches as special wires), so the router takes them as fixed,
-  and routes the rest. Their wiring is then copied opcode by opcode into the
-  patched database. The router checks no corner spacing against special
-  wires, so the router's own checker (``drt::check_drc``) then runs over the
-  new wiring in the patched database, where every net is a plain net again.
-  Where a router marker or a checker marker names a held net beside a
-  rerouted one, that net is freed and the stage runs again (at most four
-  rounds). The router's iterations are cut to 12 for the ECO, since its
-  markers against held nets are mended by the next round and not by more
-  iterations. On r10's database the first round left 4 router markers
-  against a held net, and the second, routed clean by the router, 26 corner
-  spacing markers at sign-off, all against held nets; each later round named
-  about 24 other held nets, so the loop had not converged after three rounds.
-  This routing stage is open. The incremental
+  layout from DEF with every other routed net held: made special, so that
+  neither router routes it. The scratch session keeps only a region, the
+  changed nets' pins with 10 um around them: held wiring, supply wiring and
+  cells outside it are dropped, and every routing layer above M1 is blocked
+  outside it, so that the router's passes do not cover the whole block. The
+  global router reads the held shapes in the region as special wires; for
+  the detailed router they become obstructions, since its checker sees an
+  obstruction's corners and not a special wire's (on r10's database, with
+  special wires, it left 26 corner spacing markers that sign-off found). The
+  wiring of the routed nets is then copied opcode by opcode into the patched
+  database.
+
+  The router's checker can still miss a marker on a worker's edge or
+  against an obstruction, so ``eco1_route_check.tcl`` runs it
+  (``drt::check_drc``) over the new wiring in the patched database, where
+  every net is a plain net again, twice: on the database's gcell grid and on
+  one 1.5 times coarser, so that a marker on a tile's edge in one lies
+  inside a tile in the other. Each marker that names a rerouted net becomes
+  an obstruction on its layer (the marker's box, a nanometre larger on each
+  side) in the next round. A marker that the router itself leaves against a
+  held net frees that net, which is rerouted in the next round; one against
+  an obstruction that it could not keep drops the obstruction and frees the
+  held nets that its marker named. The stage ends when a round leaves no
+  marker, and fails after six rounds. The router's iterations are cut to 8
+  for the ECO.
+
+  Earlier versions held the nets as special wires for both routers and
+  freed every held net that a marker named. On r10's database each round
+  then named about 24 other held nets and the loop had not converged after
+  three rounds; on r11's, blocking the markers' places instead took the
+  markers from 45 to 13 and 9 in three rounds. The router's passes also
+  covered the whole block, at about 45 minutes a round. The incremental
   recipe of the main flow's ECO stage is not used, because the router then
   took every net of the block (runs r07 and r08).
 - Final views, by the released ``flow/final.tcl`` and ``flow/stream_gds.py``:

@@ -64,9 +64,9 @@ define eco1_stage
 endef
 
 # Markers against held nets are not the router's to mend, so its iterations
-# are cut short and the next round frees those nets instead (on r10's
+# are cut short and the next round takes those markers instead (on r10's
 # database the router still held 4 to 8 such markers after 12 to 21 rounds)
-ECO1_DROUTE_ITERATIONS := 12
+ECO1_DROUTE_ITERATIONS := 8
 ECO1_ENV := ECO_DIR=$(ECO1) START_ODB=$(BUILD)/6_final.odb ECO_DROUTE_ITERATIONS=$(ECO1_DROUTE_ITERATIONS)
 ECO1_LIBS = $(wildcard $(ECO1)/lib/*.lib*) $(foreach macro,fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
@@ -98,11 +98,12 @@ $(ECO1)/eco1_2_place.odb: $(ECO1)/place.sha256
 
 $(ECO1)/route.sha256: $(ECO1)/eco1_2_place.odb FORCE
 	$(call eco1_stamp,$< $(BUILD)/6_final.odb eco/eco1_route.py eco/eco1_route_check.tcl eco/eco1.mk $(PLATFORM) flow/settings/place.tcl flow/settings/route.tcl)
-# A round that leaves router markers against held nets, or check markers
-# between a rerouted and a held net, frees those held nets for the next
-ECO1_ROUTE_ROUNDS := 4
+# A round that leaves markers on rerouted nets hands them to the next: a check
+# marker becomes an obstruction, a router marker against a held net frees
+# that net (doc/plan.rst, ECO 1, Flow)
+ECO1_ROUTE_ROUNDS := 6
 $(ECO1)/eco1_3_route.odb: $(ECO1)/route.sha256
-	@rm -f $(ECO1)/route_release.txt
+	@rm -f $(ECO1)/route_obstructions.txt $(ECO1)/route_release.txt
 	@for round in $$(seq $(ECO1_ROUTE_ROUNDS)); do \
 	  echo "== eco1 route, round $$round"; \
 	  $(ECO1_ENV) openroad -python -exit eco/eco1_route.py > $(ECO1)/logs/route_$$round.log 2>&1; status=$$?; \
