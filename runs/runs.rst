@@ -151,3 +151,15 @@ area without taps and macros.
      - 0 from the router and at sign-off
      - 8,595
      - `r11 <r11_release.rst>`_
+   * - ECO 1 trial on r11
+     - 9f1d772 (routing stage), 43bf069 (earlier stages)
+     - ECO routing, final and sign-off at ``bse_eco1`` (SIGNOFF FAIL on
+       r11's slew and port skew, two stale ``except`` names, no record row;
+       routing and drc passed)
+     - +3.2
+     - 0
+     - +10.0 at FF (final stage)
+     - not judged
+     - 0 from the router's check and at sign-off
+     - not read
+     - `trial <eco1_trial_r11.rst>`_

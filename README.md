@@ -126,18 +126,23 @@ scan slot. `make eco1` runs the netlist, placement, routing and final stages
 on the released database, and `make eco1-signoff` signs off level
 `bse_eco1` with the own checks.
 
-Tried on r10's database with the stages as of c8f49e2 (a trial, not a
-release run): equivalence with the
-patched synthesis and with the patched RTL passed, the frozen items (ports,
-pins, pin order, outline, placement, clock tree) passed, and the goals held
-with 0 start cells moved or resized, 76 cells added, 40 removed and 219 nets
-rerouted (bound 621). Setup at SS stayed +12.6 ps. Sign-off failed routing
-and drc on corner spacing (26 markers, M2 to M4) between rerouted nets and
-the nets held as special wires, which the router does not check. The routing
-stage now checks the new wiring with the router's own checker and frees the
-held nets it names for another round; on the trial each round named about
-24 other held nets, so the loop had not converged after three rounds. This
-is open, with the release of 1.1.
+Tried on r11's database with the routing stage of 9f1d772 (a trial, not a
+release run; the stages ahead of routing as of 43bf069). The routing stage
+converged in two rounds: the first left no checker marker on the 222
+rerouted nets and two router markers against held nets, which freed three
+held nets; the second left none (about 20 minutes a round at 7 threads).
+Sign-off at `bse_eco1` on the result passed routing, drc, lvs, equiv, rtl,
+slack (setup +3.2 ps at SS, as r11), bench, coverage, mutants, gatesim,
+power and goals (0 start cells moved or resized, 76 added, 38 removed, 255
+nets rerouted against a bound of 621), and failed electrical and clocks on
+r11's own maximum slew and port skew misses (above), frozen on two
+`except` names that r10's database had and r11's lacks (the list is written
+from the start database by `eco/eco1_frozen.py --write`), and record (no
+`bse_eco1` row yet). An earlier trial on r10's database, with the held nets
+as special wires for both routers (c8f49e2), failed routing and drc on 26
+corner spacing markers that the router does not check against special
+wires, and freeing the nets that a marker named did not converge (plan,
+section ECO 1).
 
 `make test` runs the 1.1 model tests, testbench (with the burst tests of
 n = 0, 1, 7, 8, 9, 16, 17 and 511, the error flag, `res_ready` pauses,
