@@ -32,24 +32,30 @@ corner_slacks "eco: routed"
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $reports/eco_hold.txt
 # FLAVOUR SWAPS
 # A cell and its other flavours share one footprint and pin shapes, so a swap
-# needs no new wiring. Logic cells on setup misses at SS take SLVT, and SLVT
-# cells on hold misses at FF go back to LVT where their setup slack allows.
+# needs no new wiring. Logic cells and flops on setup misses at SS take SLVT,
+# and SLVT cells on hold misses at FF go back to LVT where their setup slack
+# allows. Flops count too: in run r12 the setup misses ran from LVT stream
+# head flops through SLVT logic only, into the merge's P registers, whose gate
+# gate skew no longer delays since one of its registers is a port register
+# (doc/plan.rst, Clocking).
 # The swaps are listed here on extracted parasitics, in one pass, and applied
 # by eco_apply.tcl in a session of its own: swapping a cell under loaded
 # parasitics crashed OpenSTA, and extraction drops the router's patches from
 # the database in memory.
 proc flavour_swap {inst from to} {
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_$from $name] || [regexp {^(DFF|SDF|ICG|TIE|DECAP|FILLER|TAP|HB)} $name]} {
+  if {![string match *_ASAP7_75t_$from $name] || [regexp {^(ICG|TIE|DECAP|FILLER|TAP|HB)} $name]} {
     return {}
   }
   set other [[ord::get_db] findMaster [regsub "_$from\$" $name "_$to"]]
   if {$other eq "NULL"} {
     return {}
   }
+  # No cell of the clock tree: a flop's clock pin is on a clock net, but its
+  # outputs are not
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal]} {
       return {}
     }
   }
@@ -71,10 +77,20 @@ proc path_insts {path_end} {
 }
 
 # Paths are read whole before any slack query, which can rebuild the
-# search under the path objects
+# search under the path objects. On setup every path under the margin counts,
+# not only each endpoint's worst (in run r12 the next launching flop of the
+# same endpoints missed by 3.8 ps after the worst one's swap), with the
+# register it ends on.
 set setup_insts {}
-foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count $eco_setup_paths_per_endpoint -slack_max $eco_setup_margin_ps] {
   lappend setup_insts {*}[path_insts $path_end]
+  set end_pin [$path_end pin]
+  if {![$end_pin is_top_level_port]} {
+    set end_inst [sta::sta_to_db_inst [$end_pin instance]]
+    if {$end_inst ne "NULL"} {
+      lappend setup_insts $end_inst
+    }
+  }
 }
 set hold_insts {}
 foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_hold_margin_ps] {

@@ -17,7 +17,9 @@ foreach line [split [read $swap_file] \n] {
   if {[string trim $line] eq ""} {
     continue
   }
-  lassign $line name master_name
+  # Split, not read as a list, so that a name keeps its escapes
+  # (u_merge.g_stream\[1\].head_doc_q\[22\]_reg) as the database has them
+  lassign [split [string trim $line]] name master_name
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {

@@ -126,8 +126,6 @@ except = [
   "_80097_",
   "_81326_",
   "_81327_",
-  "clone17498",
-  "rebuffer17499",
 ]
 reason = "u_result.beat[3]_reg, the top bit of the beat count, is removed with eight beats a burst, and u_result.bursts_left[5]_reg, the burst count's new top bit for 64 bursts, takes its cell, site, clock net and scan slot; every other cell listed is a gate of the result unit's changed cones that the patched logic left without a load and the ECO removed (the list is written by eco/eco1_frozen.py from the netlist stage's report)"
 

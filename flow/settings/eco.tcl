@@ -5,4 +5,5 @@ set eco_hold_patch_setup_ps 100          ;# setup slack a patched pin must have
 
 # FLAVOUR SWAPS
 set eco_setup_margin_ps 3
+set eco_setup_paths_per_endpoint 20
 set eco_hold_swap_setup_ps 40            ;# setup slack a hold swap must leave
