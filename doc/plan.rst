@@ -629,7 +629,14 @@ A port register (one that an input port feeds or that feeds an output port
 through logic, the scan chain ends among them) is delayed no later than
 30 ps after the registers' mean at SS, since sign-off budgets the ports from
 that mean and allows 46.9 ps of port skew. In run r11 the flop that ends scan
-chain 3 sat behind a gate delayed by two buffers and missed by 0.3 ps.
+chain 3 sat behind a gate delayed by two buffers and missed by 0.3 ps. In run
+r12 port skew passed (30.7 ps), but the merge's P gate, one of whose
+registers is a port register, was no longer delayed, and setup into the P
+registers missed by 6.1 ps at sign-off, on paths from LVT stream head flops
+through SLVT logic only. The routed database's ECO stage therefore swaps
+flops as well as logic cells to SLVT on setup misses, over every path under
+its margin and the registers they end on; on r12's routed database that
+gave +1.2 ps (``runs/r12_release.rst``).
 
 The tree builder balances every branch against its deepest one with chains
 of delay buffers, and on this design it overshoots. On r09's placement,

@@ -151,6 +151,17 @@ area without taps and macros.
      - 0 from the router and at sign-off
      - 8,595
      - `r11 <r11_release.rst>`_
+   * - r12
+     - 43bf069
+     - GDS and ``make signoff`` (SIGNOFF FAIL on setup at SS and maximum
+       slew; every own check passed; stopped by hand in ECO 1)
+     - -6.1
+     - -25.0
+     - +13.7 at SS, +2.0 at FF
+     - 0
+     - 0 from the router and at sign-off
+     - 8,591
+     - `r12 <r12_release.rst>`_
    * - ECO 1 trial on r11
      - 9f1d772 (routing stage), 43bf069 (earlier stages)
      - ECO routing, final and sign-off at ``bse_eco1`` (SIGNOFF FAIL on

@@ -21,8 +21,8 @@ the same (macros dark grey, unnamed combinational cells light grey);
 | Release | Content | Commit | Run | Sign-off |
 |---|---|---|---|---|
 | 1.0 | first release | 81305f7 | r10 | SIGNOFF PASS at `bse`, every own check passing |
-| 1.0.1 | 1.0 with the east and north buses' pins in bit order | 3219c9a | r11 | not signed off: SIGNOFF FAIL on maximum slew (one 63-sink net, up to 368 ps against 320 ps) and port skew (47.2 ps against 46.9 ps); both causes are fixed in the flow, and its release run is still to come |
-| 1.1 | ECO 1, result bursts of 64 bytes, as a functional ECO on 1.0.1's routed database | none yet | none yet | open: the ECO's flow and tests are in place and were tried on r10's database (see ECO 1 below) |
+| 1.0.1 | 1.0 with the east and north buses' pins in bit order | none yet | r11 (3219c9a), r12 (43bf069) | not signed off: r11 failed maximum slew and port skew; r12 mended the port skew and failed setup at SS (-6.1 ps) and the same net's maximum slew (up to 360 ps against 320 ps). The setup cause is fixed in the ECO stage (54b8189); the slew miss is open |
+| 1.1 | ECO 1, result bursts of 64 bytes, as a functional ECO on 1.0.1's routed database | none yet | none yet | open: waits for 1.0.1; the ECO's routing stage converges since 9f1d772, and a trial on r11's database passed routing, drc, lvs, equivalence and the ECO's goals (see ECO 1 below) |
 
 ## Status
 
@@ -32,19 +32,28 @@ Signed off: release 1.0. Sign-off of run r10 gives SIGNOFF PASS at `bse`
 from a clean checkout at 81305f7 with an empty build folder, uninterrupted;
 every figure in the table below comes from it (`runs/r10_release.rst`).
 
-Run r11 (`runs/r11_release.rst`), one `make signoff RECORD=1` from a clean
-checkout at 3219c9a, built release 1.0.1: r10's RTL with the pins of every
-bus in bit order. It failed two sign-off items. Maximum slew: one placement
-buffer drives 63 sinks over 38 um, and the global route stage's repair
-worked to the limit itself; that repair now keeps a 15% margin. Port skew:
-the flop that ends scan chain 3 moved with the scan pins and sat behind a
-clock gate that gate skew had delayed; gate skew now keeps port registers
-within 30 ps of the registers' mean. Its setup slack at SS was +3.2 ps and
-hold at FF +4.2 ps (r10: +12.6 and +10.6 ps). The scan chain check also
-failed on r11, on its own search depth (16 buffers) against a chain of over
-20 buffers that timing repair had left ahead of a scan input; it now
-searches 256 levels and reads r11's chains as 915 to 916 flops. Figures in
-this README are r10's unless they name r11 or the ECO trial.
+Release 1.0.1 (r10's RTL with the pins of every bus in bit order) has had
+two release runs, neither signed off. Run r11 (`runs/r11_release.rst`), one
+`make signoff RECORD=1` from a clean checkout at 3219c9a, failed maximum
+slew on one 63-sink placement buffer net and port skew on the flop that ends
+scan chain 3. Run r12 (`runs/r12_release.rst`), the same from 43bf069, had
+the flow's two fixes: a 15% slew margin in the global route stage's repair,
+and gate skew that keeps port registers within 30 ps of the registers' mean.
+Port skew then passed (30.7 ps against 46.9 ps), every own check passed, and
+sign-off failed two items:
+
+- setup at SS, -6.1 ps on 9 endpoints into the merge's P registers, whose
+  clock gate gate skew no longer delays (one of its registers is a port
+  register). The ECO stage now also swaps flops to SLVT and takes every
+  path under its margin (54b8189); rerun from that stage on r12's routed
+  database it gave +1.2 ps at SS and +1.3 ps hold at FF in the final stage.
+- maximum slew on the same net as r11 (`net7584`, up to 328.6 ps at SS and
+  359.9 ps at FF against 320 ps), which global-route parasitics read more
+  than 15% under the limit. A fanout bound of 32 in that repair cost 40 ps
+  of setup at the stage and was not kept. This miss is open and needs a
+  change ahead of routing, so a full run.
+
+Figures in this README are r10's unless they name r11, r12 or the ECO trial.
 
 The frozen outline is 108.810 x 152.280 um (16,569.6 um2), with a core of
 106.650 x 150.120 um (16,010.3 um2). After freeze the RTL changed with a
@@ -102,9 +111,12 @@ Open:
 - Power and IR rest on the macro power assumed by the specification, so
   both are estimates.
 
-- Release 1.0.1 has no passing release run yet (r11 failed, above), and
-  release 1.1 none at all; the next `make signoff` from a clean checkout
-  builds both.
+- Release 1.0.1 has no passing release run yet (r11 and r12 failed, above):
+  the maximum slew on `net7584` is open, and the next `make signoff` from a
+  clean checkout, with a fix for it, builds 1.0.1 and then 1.1 (about 5 h
+  at 8 threads on this machine).
+- The frozen design's hold at FF has 2.0 ps to spare in r12, on `rst_n`
+  into `heap_rst_reg/D`.
 - Sign-off's DRC draws 36 of the die's 176 windows a run. On r11's GDS,
   19 draws (its own run and 18 more seeds, `scripts/drc_seeds.sh`) covered
   160 of the 176 windows with no violation beyond the stock rules
