@@ -51,10 +51,13 @@ What failed
   margin found 9 other slew violations and not this net, so global-route
   parasitics read it more than 15% under the limit; extraction reads it
   3% over at SS. Tried at the global route stage on r12's tree-stage
-  database: a flow-only fanout bound of 32 for that repair (sign-off's
-  constraints set none) buffered 94 nets (85 over the bound) and left setup
-  at -38.9 ps, TNS -10,870 ps, against r12's +1.6 ps, so it is not kept.
-  This miss is open.
+  database, a flow-only fanout bound for that repair (sign-off's
+  constraints set none): at 32 it buffered 94 nets (85 over the bound) and
+  left setup at -38.9 ps, TNS -10,870 ps; at 48, 34 nets (25 over) and
+  -9.0 ps, TNS -220.8 ps, worst again into the P registers; r12's stage read
+  +1.6 ps. Neither is kept. The net is routed mostly on M2 and M3 (40.1 and
+  54.6 um of its 106.5 um), whose resistance the global-route estimate
+  reads too low. This miss is open.
 
 Flow figures
 ============

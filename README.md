@@ -49,9 +49,9 @@ sign-off failed two items:
   database it gave +1.2 ps at SS and +1.3 ps hold at FF in the final stage.
 - maximum slew on the same net as r11 (`net7584`, up to 328.6 ps at SS and
   359.9 ps at FF against 320 ps), which global-route parasitics read more
-  than 15% under the limit. A fanout bound of 32 in that repair cost 40 ps
-  of setup at the stage and was not kept. This miss is open and needs a
-  change ahead of routing, so a full run.
+  than 15% under the limit. Fanout bounds of 32 and 48 in that repair cost
+  40 and 11 ps of setup at the stage and were not kept. This miss is open
+  and needs a change ahead of routing, so a full run.
 
 Figures in this README are r10's unless they name r11, r12 or the ECO trial.
 
