@@ -154,9 +154,14 @@ result bursts) was reviewed in the same way, which gave ER-1 to ER-5. Bench runs
        ECO's bound of 1% of the nets rerouted failed by method.
      - high
      - The ECO routes in a scratch session read from DEF, with every other
-       routed net made special, and copies the changed nets' wiring into the
-       patched database.
-     - sign-off goal nets_rerouted of ``bse_eco1``
+       routed net held (special wires for the global router, obstructions
+       for the detailed router, which sees an obstruction's corners), in a
+       region around the changed nets' pins, and copies the changed nets'
+       wiring into the patched database; markers found by the router's
+       checker go to another round.
+     - sign-off goal nets_rerouted of ``bse_eco1``; on r11's database 255
+       nets of 621 allowed, and routing and drc passed
+       (``runs/eco1_trial_r11.rst``)
    * - ER-2
      - A frozen ``except`` entry that names an added gate matches no change
        of a start cell and fails sign-off, and a start cell resized by
