@@ -215,11 +215,18 @@ log("routing region: " + " ".join(f"{value / dbu:.3f}" for value in route_region
 obstruction_file = f"{eco}/route_obstructions.txt"
 obstructions = []
 if os.path.exists(obstruction_file):
+    # An obstruction kept a rerouted net from a held one; once every held net
+    # that its marker named is freed and rerouted, it only stands in the way
+    stale = 0
     for line in open(obstruction_file):
         fields = line.split()
-        if fields:
-            obstructions.append((fields[0], tuple(float(value) for value in fields[1:5]), fields[5:], line.strip()))
-    log(f"obstructions from earlier rounds' markers: {len(obstructions)}")
+        if not fields:
+            continue
+        if fields[5:] and all(name in released for name in fields[5:]):
+            stale += 1
+            continue
+        obstructions.append((fields[0], tuple(float(value) for value in fields[1:5]), fields[5:], line.strip()))
+    log(f"obstructions from earlier rounds' markers: {len(obstructions)} ({stale} dropped, their held nets freed)")
 for name in sorted(changed):
     net = patched_block.findNet(name)
     if net.getWire() is not None:
