@@ -1093,8 +1093,9 @@ changes:
   side) in the next round. A marker that the router itself leaves against a
   held net frees that net, which is rerouted in the next round; one against
   an obstruction that it could not keep drops the obstruction and frees the
-  held nets that its marker named. The stage ends when a round leaves no
-  marker, and fails after six rounds. The router's iterations are cut to 8
+  held nets that its marker named. An obstruction whose held nets have all
+  been freed is dropped, since it would stand in their way. The stage ends
+  when a round leaves no marker, and fails after six rounds. The router's iterations are cut to 8
   for the ECO.
 
   Earlier versions held the nets as special wires for both routers and
