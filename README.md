@@ -118,11 +118,11 @@ Open:
 - The frozen design's hold at FF has 2.0 ps to spare in r12, on `rst_n`
   into `heap_rst_reg/D`.
 - Sign-off's DRC draws 36 of the die's 176 windows a run. On r11's GDS,
-  19 draws (its own run and 18 more seeds, `scripts/drc_seeds.sh`) covered
-  160 of the 176 windows with no violation beyond the stock rules
-  (`runs/drc_windows.tsv`, `runs/r11_release.rst`). The 16 windows never
-  drawn, 15 of them over macros, are listed there; DRC coverage is open
-  until they are drawn.
+  21 draws (its own run and 20 more seeds, `scripts/drc_seeds.sh`) covered
+  162 of the 176 windows with no violation beyond the stock rules
+  (`runs/drc_windows.tsv`, `runs/r11_release.rst`). The 14 windows never
+  drawn, all over macros, are listed there; DRC coverage is open until they
+  are drawn.
 
 ## ECO 1 (release 1.1)
 
