@@ -174,3 +174,14 @@ area without taps and macros.
      - 0 from the router's check and at sign-off
      - not read
      - `trial <eco1_trial_r11.rst>`_
+   * - ECO 1 trial on r12
+     - c005d7e, on r12 with the ECO stage of 54b8189
+     - ``make eco1-signoff`` (SIGNOFF FAIL at ``bse_eco1`` on the start's
+       own maximum slew and the missing record row; 28 passed)
+     - +1.2
+     - 0
+     - +14.2 at SS, +2.2 at FF
+     - not judged
+     - 0 from the router's check and at sign-off
+     - not read
+     - `trial <eco1_trial_r12.rst>`_

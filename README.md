@@ -22,7 +22,7 @@ the same (macros dark grey, unnamed combinational cells light grey);
 |---|---|---|---|---|
 | 1.0 | first release | 81305f7 | r10 | SIGNOFF PASS at `bse`, every own check passing |
 | 1.0.1 | 1.0 with the east and north buses' pins in bit order | none yet | r11 (3219c9a), r12 (43bf069) | not signed off: r11 failed maximum slew and port skew; r12 mended the port skew and failed setup at SS (-6.1 ps) and the same net's maximum slew (up to 360 ps against 320 ps). The setup cause is fixed in the ECO stage (54b8189); the slew miss is open |
-| 1.1 | ECO 1, result bursts of 64 bytes, as a functional ECO on 1.0.1's routed database | none yet | none yet | open: waits for 1.0.1; since 9f1d772 the ECO's routing stage converged on r11's database, where sign-off passed routing, drc, lvs, equivalence and the ECO's goals, and had not yet on r12's (see ECO 1 below) |
+| 1.1 | ECO 1, result bursts of 64 bytes, as a functional ECO on 1.0.1's routed database | none yet | none yet | open: waits for 1.0.1; since 9f1d772 the ECO's routing stage converged on r11's database, where sign-off passed routing, drc, lvs, equivalence and the ECO's goals, and on r12's, where sign-off failed only the start's own slew miss and the record row (see ECO 1 below) |
 
 ## Status
 
@@ -150,12 +150,13 @@ nets rerouted against a bound of 621), and failed electrical and clocks on
 r11's own maximum slew and port skew misses (above), frozen on two
 `except` names that r10's database had and r11's lacks (the list is written
 from the start database by `eco/eco1_frozen.py --write`), and record (no
-`bse_eco1` row yet). A second trial, on r12's database after the ECO stage of
-54b8189 (setup +1.2 ps), did not converge in three rounds: the first left 7
-checker markers and 15 router markers (which freed 5 held nets), the second
-15 checker markers, where freed nets met the obstructions that had guarded
-against them; such obstructions are now dropped (bbc8438), and that version
-was being tried when this README was written. An earlier trial on r10's
+`bse_eco1` row yet). A second trial, `make eco1-signoff` on r12's database after the ECO stage
+of 54b8189 (`runs/eco1_trial_r12.rst`), converged in four rounds (checker
+markers 7, 5, 3, 0) once a freed net's obstructions were dropped (bbc8438).
+Sign-off at `bse_eco1` passed 28 items, frozen, goals (76 added, 38
+removed, 253 nets rerouted), routing, drc, lvs, equiv and slack (setup +1.2
+ps at SS) among them, and failed only electrical, on the start's own slew
+miss on `net7584`, and record (a trial is not recorded). An earlier trial on r10's
 database, with the held nets as special wires for both routers (c8f49e2), failed routing and drc on 26
 corner spacing markers that the router does not check against special
 wires, and freeing the nets that a marker named did not converge (plan,
