@@ -192,18 +192,18 @@ DRC windows
 ===========
 
 Sign-off's drc draws 36 of the die's 176 windows of 10 um a run, weighted
-by wiring. On r11's GDS it was run again with seeds 1 to 10, 16 to 22 and
+by wiring. On r11's GDS it was run again with seeds 1 to 14, 16 to 22 and
 31 to 33, each with its own ``--out`` (``scripts/drc_seeds.sh``), and the
 clips of every run were placed on the grid by ``scripts/drc_windows.py``
 (``runs/drc_windows.tsv``, where row ``bse`` is r11's own sign-off run). The
-21 draws covered 162 of the 176 windows; from the ninth draw on, a seed
-added 0 to 4 new windows, and the last five one to three each. No draw found
-a violation beyond the rules that stock blocks break too (16,909 to 18,856
-such markers a draw, not judged). Never drawn: 14 windows, listed in the
-table, all over macros, whose windows carry little wiring: 13 in columns 8
-and 10 over the heap's register-file banks and 1,6 over the length table.
-Seeds 23, 24, 34 and 35 were started and stopped unfinished by the end of a
-working session, and are not counted.
+25 draws covered 163 of the 176 windows; from the ninth draw on, a seed
+added 0 to 4 new windows. No draw found a violation beyond the rules that
+stock blocks break too (16,909 to 18,856 such markers a draw, not judged).
+Never drawn: 13 windows, listed in the table, all over macros, whose windows
+carry little wiring: 12 in columns 8 and 10 over the heap's register-file
+banks and 1,6 over the length table. Seeds 23, 24, 34 and 35 were started
+and stopped unfinished by the end of a working session, and are not
+counted.
 
 Not run for r11: the hand-off views (``make views``), since the run did not
 sign off.

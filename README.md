@@ -118,9 +118,9 @@ Open:
 - The frozen design's hold at FF has 2.0 ps to spare in r12, on `rst_n`
   into `heap_rst_reg/D`.
 - Sign-off's DRC draws 36 of the die's 176 windows a run. On r11's GDS,
-  21 draws (its own run and 20 more seeds, `scripts/drc_seeds.sh`) covered
-  162 of the 176 windows with no violation beyond the stock rules
-  (`runs/drc_windows.tsv`, `runs/r11_release.rst`). The 14 windows never
+  25 draws (its own run and 24 more seeds, `scripts/drc_seeds.sh`) covered
+  163 of the 176 windows with no violation beyond the stock rules
+  (`runs/drc_windows.tsv`, `runs/r11_release.rst`). The 13 windows never
   drawn, all over macros, are listed there; DRC coverage is open until they
   are drawn.
 
