@@ -4,12 +4,14 @@
 # The frozen design's RTL and benches stay as they are. The ECO's patches
 # (eco/eco1_*.patch, for patch -p1 from the project root) are applied to a
 # copy of rtl/, model/, tb/, sim/ and tests/ under build/eco1/src, and the
-# copy is synthesized with the released synthesis script.
+# copy is synthesized with the released synthesis script. The copy also holds
+# scripts/ and flow/, since the own checks that run in it (the four-state
+# check, the power ratios) work from its root and read flow/platform.tcl.
 
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
-ECO1_COPIED := rtl model tb sim tests scripts
+ECO1_COPIED := rtl model tb sim tests scripts flow
 
 # Every file that the copy is made of; the copy is remade when their content changes
 ECO1_SOURCES = $(ECO1_PATCHES) $(wildcard eco/eco1_regenerate.sh) design.json \
