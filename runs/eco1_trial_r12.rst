@@ -78,6 +78,16 @@ Sign-off::
 - record: ``runs/signoff.csv`` has no ``bse_eco1`` row, since a trial is not
   recorded.
 
-The ECO's own checks ran after sign-off in the same make; the scan chain
-check read 8 chains of 915 to 916 flops (PASS), and the rest had not
-finished when this record was written.
+Own checks on the ECO's database, run by the same make after sign-off:
+
+- passed: SLVT share 16.6% (10,120 of 61,137), gated share 99.4%, scan
+  chains (8 of 915 to 916 flops), scan shift (0 mismatches over 980
+  cycles, the new flop on its chain), the chain comparison with the start
+  database (8 chains as in the start), clock tree (skew 98.0 ps, insertion
+  463.7 ps), four-state on the patched RTL (0 of 500 cycles), and every
+  fault case;
+- failed: the power ratios, which could not build their cell models: the
+  check runs in the patched copy, which then held no ``flow/`` for
+  ``flow/platform.tcl``. The copy holds ``flow/`` since 7508fa5; the check
+  was started again by hand on this trial's database after that fix, and
+  its result is not in this record.
