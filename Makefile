@@ -249,12 +249,10 @@ OWN_CHECKS += power-ratio power-ratio-fault
 # A release run records its figures in runs/signoff.csv: make signoff RECORD=1
 SIGNOFF_THREADS := 8
 SIGNOFF_RECORD := $(if $(RECORD),--record)
-# Release 1.1's ECO is built on the frozen design's database and signed off after it.
 signoff: $(BUILD)/6_final.gds $(BUILD)/route.png $(BUILD)/congestion.png
 	@status=0; \
 	signoff run signoff/bse.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # REPORTS AND PICTURE
@@ -306,15 +304,11 @@ clean-flow:
 
 FORCE:
 
-# ECO 1
-include eco/eco1.mk
-
 # TESTS
 # The project's test command: model tests, heap unit bench, signoff's
 # function checks, the flow through global placement with the floorplan
 # check and its fault case, the early constraint check on the placed
-# database, the root latency checks with their mutants, and ECO 1's model,
-# bench, four-state and function checks on its patched copy.
+# database, and the root latency checks with their mutants.
 SIGNOFF_JOBS ?= 6
 test:
 	python3 -m pytest -q model/test_model.py
@@ -325,7 +319,6 @@ test:
 	$(MAKE) check-floorplan-fault
 	signoff run signoff/bse.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff/early
 	$(MAKE) bench-latency bench-latency-fault
-	$(MAKE) eco1-test eco1-test-fault
 .PHONY: test
 
 # ROOT LATENCY

@@ -1,5 +1,8 @@
 # ECO 1: 64-byte result bursts, as a functional ECO on release 1.0.1's routed
-# database (doc/plan.rst, ECO 1). Included by the Makefile.
+# database (doc/plan.rst, ECO 1). Included by the Makefile of release 1.1
+# (c886c18). From release 1.2 on, rtl/, model/, tb/ and tests/ hold the
+# patched function, so the patches no longer apply to the mainline and these
+# targets run only from that commit.
 #
 # The frozen design's RTL and benches stay as they are. The ECO's patches
 # (eco/eco1_*.patch, for patch -p1 from the project root) are applied to a

@@ -15,6 +15,7 @@ from bse_model import (  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 UNIT = 0x400
+BURST = 8  # beats of a result burst, 64 bytes
 
 
 # HELPERS
@@ -99,7 +100,7 @@ def test_all_bounds_at_maximum_k1():
     per_stream[0] = [single(1, 3), single(3, 1), end_marker()]
     beats = run_query(engine, query, per_stream)
     assert docs(beats) == [2]
-    assert len(beats) == 16 and beats[1] == BEAT_FINAL
+    assert len(beats) == BURST and beats[1:] == [BEAT_FINAL] * (BURST - 1)
 
 
 def test_end_marker_never_scored():
@@ -165,13 +166,32 @@ def test_burst_framing():
     beats = run_query(engine, query, {0: [single(d, 1 + d % 7) for d in range(1, 41)] + [end_marker()]})
     assert len(beats) == 32
     assert all(beat & BEAT_VALID for beat in beats)
-    assert [bool(beat & BEAT_FINAL) for beat in beats] == [False] * 16 + [True] * 16
+    assert [bool(beat & BEAT_FINAL) for beat in beats] == [False] * 24 + [True] * 8
     assert scores(beats) == sorted(scores(beats))
 
     engine = engine_with_table()
     query = Query(511, 0x01, 563, [0x3000], [0x7FFFF])
     beats = run_query(engine, query, {0: [end_marker()]})
-    assert beats == [BEAT_FINAL] * 16
+    assert beats == [BEAT_FINAL] * 8
+
+
+@pytest.mark.parametrize("error", [False, True])
+@pytest.mark.parametrize("count", [0, 1, 7, 8, 9, 16, 17, 511])
+def test_bursts_of_eight_beats(count, error):
+    engine = engine_with_table()
+    if error:
+        engine.run([payload_word(3)])
+    query = Query(511, 0x01, 563, [0x3000], [0x7FFFF])
+    beats = run_query(engine, query, {0: [single(d, 1 + d % 9) for d in range(1, count + 1)] + [end_marker()]})
+    bursts = max(1, (count + BURST - 1) // BURST)
+    final = BEAT_FINAL | (BEAT_ERROR if error else 0)
+    assert len(beats) == bursts * BURST
+    assert len(beats) <= 64 * BURST
+    assert all(beat & BEAT_VALID and not beat & (BEAT_FINAL | BEAT_ERROR) for beat in beats[:-BURST])
+    assert all(beat & (BEAT_FINAL | BEAT_ERROR) == final for beat in beats[-BURST:])
+    assert all(beat & BEAT_VALID for beat in beats[:count])
+    assert beats[count:] == [final] * (len(beats) - count)
+    assert not engine.error
 
 
 # COMMAND ERRORS
@@ -248,7 +268,7 @@ def case_folders():
 def test_cases_exist():
     names = {folder.name for folder in case_folders()}
     assert {"workload", "two_term", "idle", "ties", "k_limits", "empty_streams", "errors", "review",
-            "reset_query", "reset_table_cut", "reset_open_cut"} <= names
+            "reset_query", "reset_table_cut", "reset_open_cut", "bursts", "reset_bursts"} <= names
 
 
 @pytest.mark.parametrize("folder", case_folders(), ids=lambda folder: folder.name)
@@ -270,8 +290,8 @@ def test_replay_catches_a_wrong_beat(tmp_path):
 
 def split_queries(beats):
     queries, current = [], []
-    for index in range(0, len(beats), 16):
-        burst = beats[index:index + 16]
+    for index in range(0, len(beats), BURST):
+        burst = beats[index:index + BURST]
         current.extend(burst)
         if burst[0] & BEAT_FINAL:
             queries.append(current)
@@ -287,10 +307,10 @@ def test_case_beat_layout(folder):
     queries = split_queries(beats)
     assert len(queries) == meta[11]
     for query in queries:
-        final = query[-16:]
+        final = query[-BURST:]
         error = final[0] & BEAT_ERROR
         assert all(beat & BEAT_FINAL and beat & BEAT_ERROR == error for beat in final)
-        assert all(beat & BEAT_VALID and not beat & (BEAT_FINAL | BEAT_ERROR) for beat in query[:-16])
+        assert all(beat & BEAT_VALID and not beat & (BEAT_FINAL | BEAT_ERROR) for beat in query[:-BURST])
         valid = [beat for beat in query if beat & BEAT_VALID]
         assert query[:len(valid)] == valid
         assert all(beat == BEAT_FINAL | error for beat in query[len(valid):])
@@ -305,3 +325,22 @@ def test_error_case_reports_on_the_expected_queries():
     queries = split_queries(gen_cases.read_hex(CASES / "errors" / "expect.hex", meta[2]))
     flagged = [number for number, query in enumerate(queries, 1) if query[-1] & BEAT_ERROR]
     assert flagged == [1, 3, 5, 8] + list(range(9, 22)) + [23, 24, 25, 26, 27, 29, 30, 31, 34, 35, 36, 37]
+
+
+def test_burst_case_counts_and_flags():
+    meta = gen_cases.read_hex(CASES / "bursts" / "meta.hex", 32)
+    queries = split_queries(gen_cases.read_hex(CASES / "bursts" / "expect.hex", meta[2]))
+    assert [len(docs(query)) for query in queries] == [0, 1, 7, 8, 9, 16, 17, 511, 8]
+    assert [len(query) // BURST for query in queries] == [1, 1, 1, 1, 2, 2, 3, 64, 1]
+    assert [bool(query[-1] & BEAT_ERROR) for query in queries] == [True, False, True, False, True, False, True,
+                                                                   True, False]
+
+
+def test_reset_burst_case_flags_only_before_the_reset():
+    meta = gen_cases.read_hex(CASES / "reset_bursts" / "meta.hex", 32)
+    before = split_queries(gen_cases.read_hex(CASES / "reset_bursts" / "pre_expect.hex", meta[25]))
+    after = split_queries(gen_cases.read_hex(CASES / "reset_bursts" / "expect.hex", meta[2]))
+    assert [len(query) // BURST for query in before] == [3]
+    assert all(beat & BEAT_ERROR for beat in before[0][-BURST:])
+    assert [len(docs(query)) for query in after] == [9, 8]
+    assert not any(beat & BEAT_ERROR for query in after for beat in query)

@@ -76,3 +76,11 @@ min = 1.0                      # one document per cycle in the sustained workloa
 [[goal]]
 figure = "die_area_um2"
 max = 16570.0
+
+# POWER
+# Release 1.2 recovers power in the same outline at the same clock: at most
+# 80% of release 1.1's 57.45 mW at TT on the sustained workload, the macro
+# power above included.
+[[goal]]
+figure = "power_mw"
+max = 46.0

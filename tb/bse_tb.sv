@@ -15,6 +15,8 @@ module bse_tb;
   localparam int StallLimit  = 20000;   // cycles without any transfer
   localparam int IdleCycles  = 2000;    // quiet stretch of the idle run
   localparam int TailCycles  = 64;      // watched for stray beats after the last case
+  localparam int BurstBeats  = 8;       // 64-byte result bursts
+  localparam int MaxBursts   = 64;      // of a query of 511 results
 
   // reset points of a play
   localparam int TriggerNone    = 0;
@@ -88,6 +90,7 @@ module bse_tb;
 
   // PLAY LIST
   string test_name;
+  string case_root;                  // folder of the case folders, from the working folder
   int    play_count = 0;
   string play_case [MaxPlays];
   int    play_trigger [MaxPlays];
@@ -99,6 +102,8 @@ module bse_tb;
   int    play_cmd_gap [MaxPlays];
   int    play_ready_pct [MaxPlays];    // percent of cycles with res_ready high
   bit    play_ready_wait [MaxPlays];   // res_ready rises only after res_valid is seen
+  int    play_pause_inside [MaxPlays]; // cycles of res_ready low after beats 3 and 7 of a burst
+  int    play_pause_between [MaxPlays];  // cycles of res_ready low after beat 8 of a burst
   string play_label [MaxPlays];
 
   function automatic void add_play(string name, int post_gap = 0, int cmd_gap = 0, int ready_pct = 100,
@@ -106,6 +111,8 @@ module bse_tb;
     play_case[play_count] = name;
     play_gap_streams[play_count] = gap_streams;
     play_ready_wait[play_count] = 1'b0;
+    play_pause_inside[play_count] = 0;
+    play_pause_between[play_count] = 0;
     play_trigger[play_count] = TriggerNone;
     play_trigger_at[play_count] = 0;
     play_reset_cycles[play_count] = 4;
@@ -132,7 +139,16 @@ module bse_tb;
     play_ready_wait[play_count - 1] = 1'b1;
   endfunction
 
+  // A receiver that pauses at fixed beats of every burst, so that beats wait inside a burst, the final beat of
+  // the final burst waits with the error flag, and bursts are apart.
+  function automatic void pace_last_play(int in_burst, int between_bursts);
+    play_pause_inside[play_count - 1] = in_burst;
+    play_pause_between[play_count - 1] = between_bursts;
+  endfunction
+
   initial begin
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.9375;
     if (!$value$plusargs("test=%s", test_name))
@@ -175,6 +191,23 @@ module bse_tb;
         for (int w = 1; w <= 8; w++)
           add_reset_play("reset_open_cut", TriggerCommand, w, 4 + w % 3, w[0], "DR-6");
       end
+      "bursts": begin
+        add_play("bursts");
+        add_play("bursts");
+        pace_last_play(2, 5);
+        add_play("bursts", 10, 10);
+        pace_last_play(1, 1);
+        add_waiting_play("bursts", 0, 0);
+        add_play("bursts", 20, 30, 35);
+        add_reset_play("reset_bursts", TriggerBeat, 4, 4, 1'b1, "");
+        add_reset_play("reset_bursts", TriggerBeat, 8, 4, 1'b0, "");
+        add_reset_play("reset_bursts", TriggerBeat, 13, 5, 1'b1, "");
+        pace_last_play(3, 2);
+        add_reset_play("reset_bursts", TriggerBeat, 20, 4, 1'b0, "");
+        add_reset_play("reset_bursts", TriggerBeat, 23, 4, 1'b1, "");
+        pace_last_play(4, 4);
+        add_reset_play("reset_bursts", TriggerBeat, -1, 4, 1'b0, "");
+      end
       "review": begin
         add_play("review");
         add_play("bound_sum", 0, 0, 100, "DR-9");
@@ -189,7 +222,7 @@ module bse_tb;
         $finish;
       end
     endcase
-    $display("test %s: %0d case plays, clock period %0.4f ns", test_name, play_count, period_ns);
+    $display("test %s: %0d case plays from %s, clock period %0.4f ns", test_name, play_count, case_root, period_ns);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -227,6 +260,18 @@ module bse_tb;
   int     resets_done = 0;
   int     plays_passed = 0;
   int     ready_left = 0;          // cycles of res_ready left for a waiting receiver
+  int     pause_left = 0;          // cycles of res_ready low left for a pacing receiver
+
+  // burst framing, judged from the result rules alone
+  bit     burst_final = 1'b0;
+  bit     burst_error = 1'b0;
+  bit     padding_seen = 1'b0;
+  bit     draining = 1'b0;         // a query has sent beats but not its final one
+  int     query_bursts = 0;
+  int     query_entries = 0;
+  int     low_in_burst = 0;        // cycles of res_ready low inside a burst, this play
+  int     low_between = 0;         // cycles of res_ready low between two bursts of a query
+  int     held_flagged = 0;        // cycles a flagged final beat 8 waited for res_ready
 
   logic [63:0] cmd_queue [$];
   logic [40:0] post_queue [8][$];
@@ -317,7 +362,7 @@ module bse_tb;
   task automatic load_case(string name);
     string folder;
     logic [63:0] words [$];
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, "/", name, "/"};
     for (int i = 0; i < 32; i++)
       meta[i] = 32'hFFFF_FFFF;
     $readmemh({folder, "meta.hex"}, meta);
@@ -371,6 +416,9 @@ module bse_tb;
     play_beats = 0;
     play_words = 0;
     play_posts0 = 0;
+    low_in_burst = 0;
+    low_between = 0;
+    held_flagged = 0;
     queries_done = 0;
     opened = 0;
     window_open = 1'b0;
@@ -427,6 +475,11 @@ module bse_tb;
   endfunction
 
   task automatic report_play();
+    $display("case %s: res_ready low %0d cycles inside bursts, %0d between bursts, %0d on a flagged beat 8",
+             play_case[play], low_in_burst, low_between, held_flagged);
+    if ((play_pause_inside[play] != 0 || play_pause_between[play] != 0) && (low_in_burst == 0 || low_between == 0
+        || (play_trigger[play] == TriggerNone && held_flagged == 0)))
+      fail("the pacing receiver missed a pause that its play asks for");
     $display("case %s ok: %0d beats, %0d queries", play_case[play], play_beats, queries_done);
     if (play_label[play] != "")
       $display("case %s ok", play_label[play]);
@@ -496,6 +549,44 @@ module bse_tb;
     end
   endfunction
 
+  // The burst rules that need no expected beats: bits 62 and 61 alike across a burst, padding only after the
+  // entries of the final burst, and max(1, ceil(n / 8)) bursts.
+  task automatic check_framing(int position);
+    if (res_data[60:46] != 15'd0)
+      fail($sformatf("beat %0d of a burst has bits 60:46 set: %s", position + 1, hex64(res_data)));
+    if (position == 0) begin
+      query_bursts++;
+      burst_final = res_data[62];
+      burst_error = res_data[61];
+    end else if (res_data[62:61] !== {burst_final, burst_error}) begin
+      fail($sformatf("beat %0d of a burst has bits 62:61 %b, beat 1 had %b", position + 1, res_data[62:61],
+                     {burst_final, burst_error}));
+    end
+    if (res_data[61] && !res_data[62])
+      fail($sformatf("error flag on beat %0d of burst %0d, which is not the final burst", position + 1,
+                     query_bursts));
+    if (res_data[63]) begin
+      if (padding_seen)
+        fail($sformatf("entry after a padding beat, beat %0d of burst %0d", position + 1, query_bursts));
+      query_entries++;
+    end else begin
+      if (!res_data[62])
+        fail($sformatf("padding on beat %0d of burst %0d, which is not the final burst", position + 1, query_bursts));
+      if ((res_data & ~(64'h3 << 61)) != 64'd0)
+        fail($sformatf("padding beat with data: %s", hex64(res_data)));
+      padding_seen = 1'b1;
+    end
+    if (position == BurstBeats - 1 && burst_final) begin
+      if (query_bursts != ((query_entries == 0) ? 1 : (query_entries + BurstBeats - 1) / BurstBeats)
+          || query_bursts > MaxBursts)
+        fail($sformatf("%0d bursts for %0d entries", query_bursts, query_entries));
+      query_bursts = 0;
+      query_entries = 0;
+      padding_seen = 1'b0;
+    end
+    draining = !(position == BurstBeats - 1 && burst_final);
+  endtask
+
   // PROTOCOL ASSERTIONS
   property result_held;
     @(posedge clk) disable iff (!checks_on)
@@ -536,6 +627,20 @@ module bse_tb;
                  hex64(cmd_data), cmd_valid);
       end
     end
+
+    // receiver pauses
+    if (checks_on && rst_n && !res_ready) begin
+      if (beat_count % BurstBeats != 0)
+        low_in_burst++;
+      else if (draining)
+        low_between++;
+      if (res_valid && beat_count % BurstBeats == BurstBeats - 1 && res_data[62:61] == 2'b11)
+        held_flagged++;
+    end
+
+    // commands wait from CLOSE until the sweep ends
+    if (checks_on && rst_n && (res_valid === 1'b1 || draining) && cmd_ready !== 1'b0)
+      fail("cmd_ready high during the drain");
 
     // post_ready only for streams of the open query that have not ended
     if (checks_on && rst_n && (post_ready & ~allowed) != 8'h00)
@@ -590,8 +695,10 @@ module bse_tb;
     // RESULT TRANSFER
     if (res_fire) begin
       stall_cycles = 0;
-      if (res_last !== (beat_count % 16 == 15))
-        fail($sformatf("res_last %b on beat %0d since reset; it belongs on every 16th beat", res_last, beat_count));
+      if (res_last !== (beat_count % BurstBeats == BurstBeats - 1))
+        fail($sformatf("res_last %b on beat %0d since reset; it belongs on beat %0d of every burst", res_last,
+                       beat_count, BurstBeats));
+      check_framing(beat_count % BurstBeats);
       beat_count++;
       if (beat_queue.size() == 0)
         fail($sformatf("extra result beat %0d: got %s last %b", play_beats, hex64(res_data), res_last));
@@ -624,6 +731,11 @@ module bse_tb;
       mirror_packet = 0;
       allowed = 8'h00;
       beat_count = 0;
+      query_bursts = 0;
+      query_entries = 0;
+      padding_seen = 1'b0;
+      draining = 1'b0;
+      pause_left = 0;
       if (play < 0) begin
         play = 0;
         start_play();
@@ -740,7 +852,15 @@ module bse_tb;
     end
 
     res_random = next_random(res_random);
-    if (play >= 0 && play_ready_wait[play]) begin
+    if (play >= 0 && (play_pause_inside[play] != 0 || play_pause_between[play] != 0)) begin
+      if (res_fire && beat_count % BurstBeats == 0)
+        pause_left = play_pause_between[play];
+      else if (res_fire && (beat_count % BurstBeats == 3 || beat_count % BurstBeats == 7))
+        pause_left = play_pause_inside[play];
+      res_ready <= (pause_left == 0);
+      if (pause_left > 0)
+        pause_left--;
+    end else if (play >= 0 && play_ready_wait[play]) begin
       if (res_ready && ready_left > 1) begin
         ready_left--;
       end else if (res_ready) begin

@@ -3,7 +3,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
-tests=(workload two_term idle ties k_limits empty_streams backpressure errors resets review)
+tests=(workload two_term idle ties k_limits empty_streams backpressure errors resets review bursts)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi

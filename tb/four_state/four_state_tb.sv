@@ -123,12 +123,12 @@ module four_state_tb;
     // quiet outputs of a stuck block do not pass.
     $display("four_state: ready after the sweep in cycle %0d, burst ended in cycle %0d, ready again at the end %b",
              ready_cycle, burst_cycle, cmd_ready);
-    if (unknown_cycles == 0 && sweep_done && command_index == 5 && posted == 1 && beats == 16 && last_beats == 1
+    if (unknown_cycles == 0 && sweep_done && command_index == 5 && posted == 1 && beats == 8 && last_beats == 1
         && cmd_ready === 1'b1) begin
       $display("four_state_unknown_cycles 0 of %0d after a %0d-cycle reset PASS", CYCLES, reset_cycles);
       $display("BENCH PASS");
     end else begin
-      $display("four_state: sweep %0d, commands %0d of 5, postings %0d of 1, beats %0d of 16, last beats %0d of 1",
+      $display("four_state: sweep %0d, commands %0d of 5, postings %0d of 1, beats %0d of 8, last beats %0d of 1",
                sweep_done, command_index, posted, beats, last_beats);
       $display("four_state_unknown_cycles %0d of %0d after a %0d-cycle reset FAIL", unknown_cycles, CYCLES, reset_cycles);
       $display("BENCH FAIL");
