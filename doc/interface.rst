@@ -8,10 +8,10 @@ on its east edge. Every port is synchronous to clk. Every input is registered in
 its first stage and every output comes straight from a flop.
 
 This document gives what is seen at the ports. The function, the arithmetic
-and the pipeline behind them are in the Shaunavon-BSE plan. It describes
-release 1.1, whose result bursts are 8 beats long. Releases 1.0 and 1.0.1
-sent bursts of 16 beats; the section Bursts in release 1.0 lists every
-difference.
+and the pipeline behind them are in the Shaunavon-BSE plan. Its rules are
+those of release 1.1 and later, whose result bursts are 8 beats long.
+Releases 1.0 and 1.0.1 sent bursts of 16 beats; the section Bursts in
+release 1.0 lists every difference.
 
 
 Ports
