@@ -166,6 +166,7 @@ check-slvt:
 
 check-gated:
 	CHECK_ODB=$(OWN_ODB) $(OPENROAD) scripts/gated_share.tcl
+	CHECK_ODB=$(OWN_ODB) $(OPENROAD) scripts/bank_gates.tcl
 
 check-scan-chains:
 	CHECK_ODB=$(OWN_ODB) $(OPENROAD) scripts/scan_chain_check.tcl
@@ -205,6 +206,11 @@ check-gated-fault:
 	! CHECK_ODB=$(BUILD)/fault_gated.odb $(OPENROAD) scripts/gated_share.tcl >> $(BUILD)/logs/gated_fault.log 2>&1
 	grep -q "^gated_share_pct [0-9.]* limit 90 FAIL" $(BUILD)/logs/gated_fault.log
 	@echo "check-gated-fault: the database with bypassed clock gates was rejected"
+	FAULT_IN=$(OWN_ODB) FAULT_OUT=$(BUILD)/fault_bank_gate.odb $(OPENROAD) tests/cases/bank_read_gate_bypassed.tcl > $(BUILD)/logs/bank_gates_fault.log 2>&1
+	! CHECK_ODB=$(BUILD)/fault_bank_gate.odb $(OPENROAD) scripts/bank_gates.tcl >> $(BUILD)/logs/bank_gates_fault.log 2>&1
+	grep -q "^bank_gate .*/rclk driver .* FAIL (.*other sinks on net" $(BUILD)/logs/bank_gates_fault.log
+	grep -q "^bank_gate_pins 15 of 16 FAIL" $(BUILD)/logs/bank_gates_fault.log
+	@echo "check-gated-fault: the bank read clock moved ahead of its gate was rejected"
 
 check-scan-chains-fault:
 	@mkdir -p $(BUILD)/logs
@@ -245,6 +251,29 @@ power-ratio-fault:
 	@echo "power-ratio-fault: the swapped window was rejected"
 .PHONY: power-ratio power-ratio-fault
 OWN_CHECKS += power-ratio power-ratio-fault
+
+# POWER BY GROUP
+# Sign-off's power at TT split into macro clock pins, assumed macro power,
+# clock tree, other cells and leakage, and by the stage that made each cell.
+# It needs sign-off's power folder, so it runs after signoff run.
+SIGNOFF_OUT := build/signoff/bse
+POWER_STAGES = $(BUILD)/1_scan.odb $(BUILD)/3_1_global_place.odb $(BUILD)/3_place.odb $(BUILD)/4_1_cts_tree.odb \
+  $(BUILD)/4_cts.odb $(BUILD)/5_1_global_route.odb $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb $(BUILD)/6_final.odb
+power-groups:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	POWER_GROUPS_STAGES="$(POWER_STAGES)" POWER_GROUPS_ODB=$(SIGNOFF_OUT)/layout/final.odb \
+	  POWER_GROUPS_OUT=$(BUILD)/reports/power_origins.tsv $(OPENROAD) scripts/power_groups.tcl > $(BUILD)/logs/power_groups.log 2>&1
+	python3 scripts/power_groups.py $(SIGNOFF_OUT) signoff/bse.toml $(BUILD)/reports/power_origins.tsv > $(BUILD)/reports/power_groups.txt
+	cat $(BUILD)/reports/power_groups.txt
+
+# The split must stop on an instance table cut off in mid-line
+power-groups-fault: power-groups
+	! POWER_INSTANCES=tests/cases/power_instances_truncated.tsv python3 scripts/power_groups.py $(SIGNOFF_OUT) signoff/bse.toml \
+	  $(BUILD)/reports/power_origins.tsv > $(BUILD)/logs/power_groups_fault.log 2>&1
+	grep -q "^power_groups FAIL (tests/cases/power_instances_truncated.tsv line 5" $(BUILD)/logs/power_groups_fault.log
+	@echo "power-groups-fault: the truncated instance table was rejected"
+.PHONY: power-groups power-groups-fault
+OWN_CHECKS += power-groups power-groups-fault
 
 # A release run records its figures in runs/signoff.csv: make signoff RECORD=1
 SIGNOFF_THREADS := 8
@@ -322,15 +351,16 @@ test:
 .PHONY: test
 
 # ROOT LATENCY
-# The latency checker reaches into the design, so it stays out of the sign-off
-# bench, which also runs on netlists. tb/run.sh builds every file in rtl/, so
-# each run gets a tree of its own with the checker beside the RTL.
+# The latency and read data checkers reach into the design, so they stay out
+# of the sign-off bench, which also runs on netlists. tb/run.sh builds every
+# file in rtl/, so each run gets a tree of its own with the checkers beside
+# the RTL.
 LATENCY_BUILD := build/latency
 define latency_tree
 	rm -rf $(LATENCY_BUILD)/$(1)
 	mkdir -p $(LATENCY_BUILD)/$(1)/tests
 	cp -r rtl sim tb $(LATENCY_BUILD)/$(1)/
-	cp tb/bse_latency.sv $(LATENCY_BUILD)/$(1)/rtl/
+	cp tb/bse_latency.sv sim/bse_read_check.sv $(LATENCY_BUILD)/$(1)/rtl/
 	ln -s $(CURDIR)/tests/cases $(LATENCY_BUILD)/$(1)/tests/cases
 endef
 
@@ -338,7 +368,8 @@ bench-latency:
 	$(call latency_tree,rtl)
 	bash $(LATENCY_BUILD)/rtl/tb/run.sh
 
-# Each mutant adds one register on a root path and must fail its own check.
+# Each mutant adds one register on a root path or a bank's read gate enable
+# and must fail its own check.
 bench-latency-fault:
 	$(call latency_tree,root_copy_late)
 	python3 tests/cases/root_latency_mutant.py root_copy_late $(LATENCY_BUILD)/root_copy_late/rtl
@@ -350,6 +381,16 @@ bench-latency-fault:
 	! bash $(LATENCY_BUILD)/root_replace_late/tb/run.sh workload > $(LATENCY_BUILD)/root_replace_late.log 2>&1
 	grep -q "^BENCH FAIL root replacement: .* after the next edge" $(LATENCY_BUILD)/root_replace_late.log
 	@echo "bench-latency-fault: the root behind an extra register was rejected"
+	$(call latency_tree,read_gate_late)
+	python3 tests/cases/root_latency_mutant.py read_gate_late $(LATENCY_BUILD)/read_gate_late/rtl
+	! bash $(LATENCY_BUILD)/read_gate_late/tb/run.sh workload > $(LATENCY_BUILD)/read_gate_late.log 2>&1
+	grep -q "^BENCH FAIL read data: level 5 .* without a read on the edge before" $(LATENCY_BUILD)/read_gate_late.log
+	@echo "bench-latency-fault: the level 5 read gate one cycle late was rejected"
+	$(call latency_tree,read_gate_stale)
+	python3 tests/cases/root_latency_mutant.py read_gate_stale $(LATENCY_BUILD)/read_gate_stale/rtl
+	! bash $(LATENCY_BUILD)/read_gate_stale/tb/run.sh workload > $(LATENCY_BUILD)/read_gate_stale.log 2>&1
+	grep -q "^BENCH FAIL read data: level 7 .* without a read on the edge before" $(LATENCY_BUILD)/read_gate_stale.log
+	@echo "bench-latency-fault: the level 7 read gate closed on every other cycle was rejected"
 .PHONY: bench-latency bench-latency-fault
 
 # HAND-OFF VIEWS

@@ -301,21 +301,26 @@ module bse_heap #(
 
   // REGISTER-FILE LEVELS
   // Level r is read by stage r-2, which picks the parent, and written by stage r.
+  // The read enable comes from that stage's compare, too late for a clock gate
+  // whose clock leads the registers' (the read paths of levels 6 to 8 start at
+  // a bank), so the read clock runs whenever the stage holds a candidate.
   generate
     for (genvar r = HEAP_FLOP_LEVELS; r <= LEAF; r++) begin : g_rf_level
       bse_heap_level #(.LEVEL(r)) u_level (
-        .clk           (unit_clk),
-        .rst           (rst),
-        .stage_clk     (stage_clk[r]),
-        .read_enable   (valid_q[r-2] & move[r-2]),
-        .read_address  ({node_offset[r-2][r-3:0], pick[r-2]}),
-        .write_enable  (valid_q[r]),
-        .write_offset  (node_offset[r][r-1:0]),
-        .write_data    (node_key[r]),
-        .sweep_enable  (sweep_active_q),
-        .sweep_address (sweep_address_q),
-        .child0_key    (child0_key[r-1]),
-        .child1_key    (child1_key[r-1])
+        .clk               (unit_clk),
+        .rst               (rst),
+        .stage_clk         (stage_clk[r]),
+        .scan_en           (scan_en),
+        .read_clock_enable (valid_q[r-2]),
+        .read_enable       (valid_q[r-2] & move[r-2]),
+        .read_address      ({node_offset[r-2][r-3:0], pick[r-2]}),
+        .write_enable      (valid_q[r]),
+        .write_offset      (node_offset[r][r-1:0]),
+        .write_data        (node_key[r]),
+        .sweep_enable      (sweep_active_q),
+        .sweep_address     (sweep_address_q),
+        .child0_key        (child0_key[r-1]),
+        .child1_key        (child1_key[r-1])
       );
     end
   endgenerate

@@ -5,6 +5,8 @@ module bse_heap_level #(
   input  logic             clk,
   input  logic             rst,
   input  logic             stage_clk,     // gated by the writing stage's valid
+  input  logic             scan_en,
+  input  logic             read_clock_enable,
   input  logic             read_enable,
   input  logic [LEVEL-2:0] read_address,  // parent offset
   input  logic             write_enable,
@@ -35,23 +37,27 @@ module bse_heap_level #(
   assign odd_write = sweep_enable | (write_enable & write_offset[0]);
 
   bse_regfile #(.DEPTH(DEPTH), .WIDTH(46)) u_even (
-    .clk           (clk),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (even_data),
-    .write_enable  (even_write),
-    .write_address (bank_address),
-    .write_data    (bank_data)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (read_clock_enable),
+    .read_enable       (read_enable),
+    .read_address      (read_address),
+    .read_data         (even_data),
+    .write_enable      (even_write),
+    .write_address     (bank_address),
+    .write_data        (bank_data)
   );
 
   bse_regfile #(.DEPTH(DEPTH), .WIDTH(46)) u_odd (
-    .clk           (clk),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (odd_data),
-    .write_enable  (odd_write),
-    .write_address (bank_address),
-    .write_data    (bank_data)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (read_clock_enable),
+    .read_enable       (read_enable),
+    .read_address      (read_address),
+    .read_data         (odd_data),
+    .write_enable      (odd_write),
+    .write_address     (bank_address),
+    .write_data        (bank_data)
   );
 
   // Same-edge forward

@@ -4,6 +4,8 @@ module bse_regfile #(
   parameter int WIDTH = 46
 ) (
   input  logic                     clk,
+  input  logic                     scan_en,
+  input  logic                     read_clock_enable,  // a superset of read_enable, known earlier
   input  logic                     read_enable,
   input  logic [$clog2(DEPTH)-1:0] read_address,
   output logic [WIDTH-1:0]         read_data,
@@ -11,6 +13,26 @@ module bse_regfile #(
   input  logic [$clog2(DEPTH)-1:0] write_address,
   input  logic [WIDTH-1:0]         write_data
 );
+
+  logic read_clock;
+  logic write_clock;
+
+  // BANK CLOCK GATES
+  // The kit charges every clock edge at the macro's pins, so each port is
+  // clocked only on cycles that may use it.
+  bse_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  bse_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
 
   generate
     if (DEPTH <= 32 && WIDTH <= 46) begin : g_32x46
@@ -32,8 +54,8 @@ module bse_regfile #(
         .waddr_in  (macro_write_address),
         .wen_in    (write_enable),
         .wmask_in  ({46{1'b1}}),
-        .rclk      (clk),
-        .wclk      (clk)
+        .rclk      (read_clock),
+        .wclk      (write_clock)
       );
     end else if (DEPTH <= 64 && WIDTH <= 64) begin : g_64x64
       logic [5:0]  macro_read_address;
@@ -54,8 +76,8 @@ module bse_regfile #(
         .waddr_in  (macro_write_address),
         .wen_in    (write_enable),
         .wmask_in  ({64{1'b1}}),
-        .rclk      (clk),
-        .wclk      (clk)
+        .rclk      (read_clock),
+        .wclk      (write_clock)
       );
     end else begin : g_128x64
       logic [6:0]  macro_read_address;
@@ -76,8 +98,8 @@ module bse_regfile #(
         .waddr_in  (macro_write_address),
         .wen_in    (write_enable),
         .wmask_in  ({64{1'b1}}),
-        .rclk      (clk),
-        .wclk      (clk)
+        .rclk      (read_clock),
+        .wclk      (write_clock)
       );
     end
   endgenerate

@@ -2,7 +2,11 @@ import sys
 from pathlib import Path
 
 # MUTANTS
-# Each adds one register on a root path and keeps the rest of the design.
+# Each changes one path and keeps the rest of the design. The root mutants
+# add one register on a root path. read_gate_late opens level 5's read gate
+# one cycle late; read_gate_stale closes level 7's read gate on every other
+# cycle, so its banks keep the last word read, which the plain testbench
+# passes on the workload.
 MUTANTS = {
     "root_copy_late": (
         "bse.sv",
@@ -23,6 +27,28 @@ MUTANTS = {
              "  logic [45:0] root_late_q;\n\n"
              "  always_ff @(posedge clk) begin\n    root_late_q <= root_q;\n  end\n\n"
              "  assign entry_key[1] = root_late_q;\n"),
+        ],
+    ),
+    "read_gate_late": (
+        "bse_heap.sv",
+        [
+            ("  // REGISTER-FILE LEVELS\n",
+             "  logic read_clock_late_q;\n\n"
+             "  always_ff @(posedge clk) begin\n    read_clock_late_q <= valid_q[3];\n  end\n\n"
+             "  // REGISTER-FILE LEVELS\n"),
+            ("        .read_clock_enable (valid_q[r-2]),\n",
+             "        .read_clock_enable (r == 5 ? read_clock_late_q : valid_q[r-2]),\n"),
+        ],
+    ),
+    "read_gate_stale": (
+        "bse_heap.sv",
+        [
+            ("  // REGISTER-FILE LEVELS\n",
+             "  logic read_clock_skip_q;\n\n"
+             "  always_ff @(posedge clk) begin\n    read_clock_skip_q <= ~read_clock_skip_q;\n  end\n\n"
+             "  // REGISTER-FILE LEVELS\n"),
+            ("        .read_clock_enable (valid_q[r-2]),\n",
+             "        .read_clock_enable (r == 7 ? valid_q[r-2] & read_clock_skip_q : valid_q[r-2]),\n"),
         ],
     ),
 }
