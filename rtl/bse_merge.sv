@@ -59,13 +59,10 @@ module bse_merge (
   logic [63:0] pick_tf;
 
   // Bound sum in carry-save form
-  logic [21:0] bound_masked [0:7];
-  logic [21:0] level1_sum [0:1];
-  logic [21:0] level1_carry [0:1];
-  logic [21:0] level2_sum [0:1];
-  logic [21:0] level2_carry [0:1];
-  logic [21:0] level3_sum;
-  logic [21:0] level3_carry;
+  logic [19:0] pair_bound_sum [0:3];   // both bounds of a stream pair
+  logic [19:0] pair_bound [0:3];
+  logic [21:0] level1_sum;
+  logic [21:0] level1_carry;
   logic [21:0] pick_bound_sum;
   logic [21:0] pick_bound_carry;
 
@@ -240,17 +237,31 @@ module bse_merge (
   // M0 BOUND SUM
 
   // The bounds of the popped streams are reduced to carry-save form behind
-  // the pop, so the skip test in M1 needs only one carry-propagate add.
-  for (genvar s = 0; s < 8; s++) begin : g_bound
-    assign bound_masked[s] = present[s] ? 22'(upper_bounds[19*s +: 19]) : 22'd0;
+  // the pop, so the skip test in M1 needs only one carry-propagate add. The
+  // bounds change only with OPEN, so each stream pair's sum is ready before
+  // the pop, which then selects one of four values a pair. That leaves two
+  // carry-save levels behind the merge loop, where a mask and four levels
+  // held the P registers to +0.5 ps in r13.
+  for (genvar k = 0; k < 4; k++) begin : g_bound_pair
+    logic [18:0] even_bound;
+    logic [18:0] odd_bound;
+
+    assign even_bound = upper_bounds[19*(2*k) +: 19];
+    assign odd_bound = upper_bounds[19*(2*k+1) +: 19];
+    assign pair_bound_sum[k] = 20'(even_bound) + 20'(odd_bound);
+
+    always_comb begin
+      case (present[2*k +: 2])
+        2'b01: pair_bound[k] = 20'(even_bound);
+        2'b10: pair_bound[k] = 20'(odd_bound);
+        2'b11: pair_bound[k] = pair_bound_sum[k];
+        default: pair_bound[k] = 20'd0;
+      endcase
+    end
   end
 
-  assign {level1_carry[0], level1_sum[0]} = carry_save(bound_masked[0], bound_masked[1], bound_masked[2]);
-  assign {level1_carry[1], level1_sum[1]} = carry_save(bound_masked[3], bound_masked[4], bound_masked[5]);
-  assign {level2_carry[0], level2_sum[0]} = carry_save(level1_sum[0], level1_carry[0], level1_sum[1]);
-  assign {level2_carry[1], level2_sum[1]} = carry_save(level1_carry[1], bound_masked[6], bound_masked[7]);
-  assign {level3_carry, level3_sum} = carry_save(level2_sum[0], level2_carry[0], level2_sum[1]);
-  assign {pick_bound_carry, pick_bound_sum} = carry_save(level3_sum, level3_carry, level2_carry[1]);
+  assign {level1_carry, level1_sum} = carry_save(22'(pair_bound[0]), 22'(pair_bound[1]), 22'(pair_bound[2]));
+  assign {pick_bound_carry, pick_bound_sum} = carry_save(level1_sum, level1_carry, 22'(pair_bound[3]));
 
   // P REGISTERS
   bse_clock_gate u_p_gate (
