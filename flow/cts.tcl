@@ -22,7 +22,28 @@ set block [ord::get_db_block]
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the registers they talk to. Their clock pins are taken off before
-# the tree is built and hung on the register tree afterwards.
+# the tree is built and hung on the register tree afterwards. A register-file
+# pin behind its own bank clock gate stays on the gate, and the gate's clock
+# input is taken off in its place, so the gate later stands where the pin's
+# buffer would.
+
+# The clock gate that drives a pin's net and nothing else, or {}
+proc own_gate {net} {
+  set gate {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$gate eq "" || $sinks != 1 || ![string match ICG* [[$gate getMaster] getName]]} {
+    return {}
+  }
+  return $gate
+}
+
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -30,8 +51,16 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ([[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *clk [[$iterm getMTerm] getName]])} {
-      lappend macro_clocks [list $iterm $net]
+    if {$net eq "NULL" || ([[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]])} {
+      continue
+    }
+    set gate [own_gate $net]
+    if {$gate ne "" && [string match $bank_macro_pattern [[$inst getMaster] getName]]} {
+      set input [$gate findITerm CLK]
+      lappend macro_clocks [list $iterm [$input getNet] $gate]
+      $input disconnect
+    } else {
+      lappend macro_clocks [list $iterm $net {}]
       $iterm disconnect
     }
   }
@@ -62,8 +91,10 @@ sta::worst_slack_cmd max
 # Each macro clock pin gets a clock buffer of its own beside it, fed from a
 # net of its own clock net's buffer tree. The search follows buffers only,
 # since a net below another clock gate would gate the macro with that gate's
-# enable. A gate that drives the macro alone keeps it on its output and is
-# sized up for the macro's pin load.
+# enable. A bank clock gate takes the buffer's place and its tap leads by the
+# gate's delay, so the bank pins arrive where the buffered pins did. Any
+# other gate that drives the macro alone keeps it on its output and is sized
+# up for the macro's pin load.
 proc slow_arrival {pin_name} {
   set pin [sta::find_pin $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -318,13 +349,39 @@ foreach pin [sta::all_registers -clock_pins] {
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 puts [format "cts: registers' mean clock arrival %.1f ps at SS" $register_mean]
 
+# Beside a macro pin, outside the macro's halo
+proc beside_pin {iterm} {
+  set pin_box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  if {[$pin_box xCenter] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xCenter]} {
+    set x [expr {[$macro_box xMin] - 2000}]
+  } else {
+    set x [expr {[$macro_box xMax] + 1500}]
+  }
+  return [list $x [$pin_box yCenter]]
+}
+
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set gate_master [[ord::get_db] findMaster $macro_clock_gate]
 set macro_buffers {}
 set index 0
 foreach entry $macro_clocks {
-  lassign $entry iterm root
+  lassign $entry iterm root gate
   set macro [$iterm getInst]
   set candidates [register_nets $root]
+  if {$gate ne ""} {
+    if {[llength $candidates] == 0} {
+      error "cts: [$gate getName] has no register net on [$root getName] to tap"
+    }
+    set chosen [nearest_net $candidates [expr {$register_mean - $bank_gate_lead_ps}]]
+    $gate swapMaster $gate_master
+    $gate setLocation {*}[beside_pin $iterm]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $chosen
+    lappend macro_buffers [list $gate CLK $iterm]
+    puts [format "cts: %s on %s, tapped at %.1f ps at SS" [$gate getName] [$chosen getName] [slow_arrival [driver_pin $chosen]]]
+    continue
+  }
   if {[llength $candidates] == 0} {
     $iterm connect $root
     set driver [lindex [split [driver_pin $root] /] 0]
@@ -337,23 +394,15 @@ foreach entry $macro_clocks {
   }
   set chosen [nearest_net $candidates [expr {$register_mean - $macro_clock_lead_ps}]]
 
-  # Beside the pin, outside the macro's halo
-  set pin_box [$iterm getBBox]
-  set macro_box [$macro getBBox]
-  if {[$pin_box xCenter] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xCenter]} {
-    set x [expr {[$macro_box xMin] - 2000}]
-  } else {
-    set x [expr {[$macro_box xMax] + 1500}]
-  }
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
   set net [odb::dbNet_create $block "clknet_macro_$index"]
   $net setSigType CLOCK
-  $buffer setLocation $x [$pin_box yCenter]
+  $buffer setLocation {*}[beside_pin $iterm]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $chosen
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend macro_buffers [list $buffer $iterm]
+  lappend macro_buffers [list $buffer A $iterm]
   incr index
 }
 global_connect
@@ -387,7 +436,7 @@ proc pin_slack {pattern limit} {
 
 set delays {}
 foreach entry $macro_buffers {
-  lassign $entry buffer iterm
+  lassign $entry buffer input iterm
   set macro [[$iterm getInst] getName]
   set pin [[$iterm getMTerm] getName]
   set arrival [slow_arrival "$macro/$pin"]
@@ -410,7 +459,7 @@ foreach entry $macro_buffers {
   }
   set shift [expr {min($macro_clock_shift_limit_ps, $shift)}]
   if {$shift >= 0.5 * $write_delay_step_ps} {
-    lappend delays [list $buffer [expr {int(round($shift / $write_delay_step_ps))}] $macro $pin $shift]
+    lappend delays [list $buffer $input [expr {int(round($shift / $write_delay_step_ps))}] $macro $pin $shift]
   }
 }
 
@@ -437,10 +486,10 @@ proc delay_clock_input {input tag stage location} {
 
 set chains 0
 foreach delay $delays {
-  lassign $delay buffer stages macro pin shift
+  lassign $delay buffer input stages macro pin shift
   set location [$buffer getLocation]
   for {set stage 0} {$stage < $stages} {incr stage} {
-    delay_clock_input [$buffer findITerm A] "macro_$chains" $stage $location
+    delay_clock_input [$buffer findITerm $input] "macro_$chains" $stage $location
   }
   puts [format "cts: %s/%s delayed %.1f ps by %d buffers" $macro $pin $shift $stages]
   incr chains
@@ -830,12 +879,20 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffe
 # delayed, stopped at 9.9 ps). Each endpoint left under the hold margin, where
 # setup allows, takes a delay cell in front of its pin, so that the margin
 # that covers the drift to extracted parasitics holds for every endpoint.
+# Paths from input ports share no clock path with the budgets' reference pin,
+# so the derate takes more of their hold on the way to sign-off: in r13,
+# rst_n into heap_rst_reg went from +18.5 ps here to +0.4 ps at FF. They are
+# held to a margin of their own.
 set patched 0
 for {set round 1} {$round <= $hold_patch_rounds} {incr round} {
   set misses {}
   foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
     lappend misses [get_full_name [$path_end pin]]
   }
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $port_hold_margin_ps] {
+    lappend misses [get_full_name [$path_end pin]]
+  }
+  set misses [lsort -unique $misses]
   set inserted 0
   foreach pin_name $misses {
     set pin [get_pins $pin_name]
