@@ -7,8 +7,9 @@ through from the requirements and the plan alone. Each finding is a concrete
 case that fails under the plan as it stood, and the plan was fixed for every
 one. DR-1 to DR-12 come from the first review. The revised plan was reviewed
 again in the same way, which gave SR-1 to SR-3. The plan of ECO 1 (64-byte
-result bursts) was reviewed in the same way, which gave ER-1 to ER-5. Bench runs are named by their
-``+test`` argument.
+result bursts) was reviewed in the same way, which gave ER-1 to ER-5, and so
+was the plan of release 1.2 (power recovery), which gave PR-1, PR-2 and the
+lesser points below them. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,41 @@ result bursts) was reviewed in the same way, which gave ER-1 to ER-5. Bench runs
      - ``scripts/drc_seeds.sh``, ``scripts/drc_windows.py``; on r11's GDS
        167 of 176 windows drawn over 45 draws; 9 windows over the east
        register files never drawn (``runs/drc_windows.tsv``, open)
+   * - PR-1
+     - With a clock gate in front of a bank pin, the tree stage left the pin
+       on its gate's output, which has no registers, and balanced the gate
+       as a leaf, so the pin arrived one ICGx3 delay (66 to 75 ps at SS)
+       after the flops that it feeds. A bank clocked 56 ps late read at
+       -46.2 ps in r05, and the write clock's balance skipped the pins.
+     - high
+     - Each bank gate's clock input is taken off the tree before the build
+       and the gate takes the place of 1.1's pin buffer, tapped 110 ps ahead
+       of the registers' mean at SS; the read shift and write delay go ahead
+       of the gate. Every read gate's enable is the valid flag of stage r-2.
+     - the tree stage's arrivals at the 16 bank pins against the registers'
+       mean and the read classes' setup at SS, in the run records of 1.2
+   * - PR-2
+     - The macro model returns unknown data after an rclk edge without a
+       read, so a design that used a bank's data without a read failed the
+       bench. With rclk gated by the read, no such edge comes and the bank
+       keeps the last word read, which the bench sees only where it changes
+       a result.
+     - medium
+     - ``sim/bse_read_check.sv``, bound into the heap for RTL runs, fails
+       when stage r-1 uses a bank's data (not replaced by the same-edge
+       forward) with no read of that bank on the edge before.
+     - ``make bench-latency`` (no failure in the ten runs) and
+       ``make bench-latency-fault``: a level 5 read gate one cycle late and a
+       level 7 read gate closed on every other cycle are rejected; the plain
+       bench passes the second on the workload
+   * - PR-L
+     - Lesser points: a registered copy of the read enable would clock the
+       bank one edge late; about 1 mW of the banks' power is leakage, which
+       gating keeps; the standard-cell recovery must start from r13's cells
+       and power by group, not r05's counts.
+     - low
+     - Read gates take the stage valid, not a copy of the read enable; the
+       targets' derivation counts the leakage; the recovery is chosen from
+       ``make power-groups`` on r13.
+     - the read_gate_late mutant of ``make bench-latency-fault``;
+       ``runs/r13_power.rst`` (13.18 mW of clock pins, 1.03 mW of leakage)

@@ -1151,6 +1151,114 @@ resized, 76 cells added, 38 removed and 261 nets rerouted, with SIGNOFF PASS
 at ``bse_eco1`` (``runs/r13_release.rst``).
 
 
+Release 1.2: power recovery
+===========================
+
+Release 1.2 implements release 1.1's function again, at the same clock and in
+the same outline and pin placement, with less power, because each engine's
+power is paid 24 times in the accelerator. Its target is sign-off's power at
+TT on the sustained workload of at most 46.0 mW, which is 80% of 1.1's
+57.45 mW, with the specification's macro power included. Standard-cell power
+at full load, from the project's power script, must fall to 24.9 mW or less
+(95% of 1.1's 26.17 mW), and the idle and two-term ratios stay within 15% and
+50%. Every other target stays as in 1.1. We also keep 5 ps of setup and of
+hold at every corner and mode as the hand-off margin (goals ``setup_slack_ns``
+and ``hold_slack_ns`` of level ``bse``), since the chip's flat timing can read
+a few picoseconds worse than the block alone.
+
+Where the power goes
+--------------------
+
+``make power-groups`` splits sign-off's power folder by group and by the stage
+that made each cell (``runs/r13_power.rst``). On release 1.1 (run r13, level
+``bse_eco1``, workload window 699 to 3,273 ns):
+
+.. list-table:: Release 1.1 at TT on the workload
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - group
+     - mW
+     - note
+   * - register-file clock pins, 16 (rclk and wclk of eight banks)
+     - 13.18
+     - 1.345 pJ an edge, 788 clocked cycles of the window
+   * - specification's macro power (8 x 1.5 mW, 2 mW for the table)
+     - 14.00
+     - fixed
+   * - table clock pin, macros' other pins and leakage
+     - 4.06
+     - the table is read on every cycle of the workload
+   * - clock buffers (1,195) and clock gates (159)
+     - 7.50
+     - 997 BUFx12 take 6.92 mW
+   * - flop clock pins (7,322 flops)
+     - 5.19
+     - estimate from the flops' Liberty tables
+   * - other standard-cell internal and switching power
+     - 13.33
+     -
+   * - standard-cell leakage
+     - 0.19
+     -
+
+The heap's banks were clocked by the heap's unit clock, so their pins toggled
+on every cycle that the heap was busy, while a bank reads on 5% of those
+cycles at most and writes on less. Of the cells added after synthesis, the
+clock tree carries 7.24 mW, the buffers of timing-driven placement 1.35 mW and
+the 6,108 hold cells 0.50 mW; the rest of the additions take almost nothing,
+and leakage is 0.19 mW in all, so flavour choice matters little at TT.
+
+Changes
+-------
+
+- Bank clock gates (RTL). Each bank's wclk runs on cycles with a write or a
+  sweep write, through a gate whose enable is the bank's write enable. Its
+  rclk runs on cycles whose stage r-2 holds a candidate (``valid_q[r-2]``):
+  the read enable itself comes from that stage's compare, and for levels 6
+  to 8 that compare starts at a bank's read data, too late for a gate whose
+  clock leads the registers'. A registered copy of the read enable would
+  clock the bank one edge late. Both gates are ``bse_clock_gate`` with SE on
+  ``scan_en``.
+- Tree stage. Before the tree is built, each bank gate's clock input is taken
+  off the tree in place of the macro pin. Afterwards the gate takes the place
+  where 1.1 put the pin's buffer, beside the pin, with its clock input tapped
+  from the register tree's net nearest the registers' mean arrival less
+  110 ps at SS (an ICGx3 into a bank pin and its wire), so the bank pins
+  arrive as in 1.1. The read shift and the write delay go ahead of the gate.
+- Read data check. The macro model returns unknown data after an rclk edge
+  without a read, which a gated rclk no longer gives, so the bench alone
+  would see a stale read only where the stale word changes a result.
+  ``sim/bse_read_check.sv``, bound in by ``make bench-latency``, fails when
+  stage r-1 uses a bank's data with no read of that bank on the edge before.
+- Clock tree buffers. The tree is built from BUFx4 and BUFx8, with BUFx12 at
+  the root only. At the kit's tables a BUFx12 takes about 1.4 fJ an edge
+  against 0.9 fJ for a BUFx8, and its input 1.25 fF against 0.88 fF.
+- Merge bound sum. The bounds change only with OPEN, so each stream pair's
+  sum is formed ahead of the pop, and the pop selects one of four values a
+  pair; two carry-save levels follow where a mask and four levels stood. In
+  r13 the ten worst setup endpoints were all P bound registers, at +0.5 to
+  +9.8 ps after 23 SLVT swaps, with 471 ps from the launch clock to
+  ``present`` and about 290 ps behind it.
+- Hold at the ports. Input ports share no clock path with the budgets'
+  reference pin, so the derate takes more of their hold between the tree
+  stage and sign-off (18 ps on ``rst_n`` into ``heap_rst_reg`` in r13). The
+  tree stage holds those paths to 40 ps, and later stages keep 8 to 15 ps of
+  margin over the hand-off margin.
+
+Targets and their derivation
+----------------------------
+
+With the read gates on ``valid_q[r-2]`` and r13's activity, the 16 bank pins
+come to about 0.9 mW (the duties of the enables times 2.87 mW a pin clocked on
+every cycle), so sign-off's power falls by about 12.2 mW to about 45.2 mW with
+the standard cells as they were. Of the banks' power, 1.03 mW is leakage,
+which gating keeps. The standard-cell target needs 1.3 mW more, which the
+tree's buffers can give: the 997 BUFx12 of r13 took 6.92 mW, and the same
+tree in BUFx8 takes about a third less. The idle and two-term ratios rise
+slightly as full load falls (about 5.6% and 39.7% at 24.9 mW).
+
+
 Status
 ======
 

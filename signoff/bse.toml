@@ -52,6 +52,17 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis, so the synthesized netlist leaves scan_in unread and scan_out tied low"
 
+# HAND-OFF MARGIN
+# The chip's flat timing can read a few picoseconds worse than the block
+# alone, so the block keeps 5 ps of setup and of hold in every corner and mode.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # POWER
 # Activity from the sustained workload, between the bench's window figures.
 # The chip's M8 straps run east-west with 20 um between straps of one rail,

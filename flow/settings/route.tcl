@@ -6,7 +6,7 @@ set split_max_loads 48                   ;# r12: a 63-load buffer net over the s
 
 # GLOBAL ROUTING
 set routing_layer_adjustment 0.25
-set route_setup_margin_ps 5
+set route_setup_margin_ps 15               ;# r13 lost 8.2 ps from here to the routed database; the hand-off margin is 5 ps
 set route_slew_margin_pct 15             ;# r11: up to 15% over the limit at FF after extraction
 set route_hold_margin_ps 10             ;# extraction took 9 ps more in r05
 set route_hold_buffer_percent 1
@@ -19,4 +19,4 @@ set droute_end_iteration 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ECO ON THE ROUTED DATABASE
-set eco_hold_margin_ps 5                 ;# on extracted parasitics, sign-off's own
+set eco_hold_margin_ps 8                 ;# on extracted parasitics; the hand-off margin is 5 ps
