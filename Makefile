@@ -147,6 +147,12 @@ $(BUILD)/route_image.sha256: $(BUILD)/6_final.gds FORCE
 $(BUILD)/route.png: $(BUILD)/route_image.sha256
 	$(call stage,route_image,$(PYTHON_EXE) flow/route_images.py routed $(BUILD)/6_final.gds $@)
 
+# The routed picture with the 16 register-file bank clock gates marked
+bank-gates-image: $(BUILD)/6_final.gds
+	$(call stage,bank_gate_marks,MARKS_ODB=$(BUILD)/6_final.odb MARKS_OUT=$(BUILD)/bank_gates.marks $(OPENROAD) flow/bank_gate_marks.tcl)
+	$(call stage,bank_gates_image,$(PYTHON_EXE) flow/route_images.py routed $(BUILD)/6_final.gds $(BUILD)/bank_gates.png $(BUILD)/bank_gates.marks)
+.PHONY: bank-gates-image
+
 # SIGN-OFF
 # Every check of the signoff command on the final layout, then the
 # project's own checks, each a make target. Both run even when the first fails.

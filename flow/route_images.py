@@ -2,13 +2,14 @@ import collections
 import os
 import sys
 
+import klayout.db as db
 import klayout.lay as lay
 
 kind, source, png_path = sys.argv[1], sys.argv[2], sys.argv[3]
 width = 900
 
 
-def routed(gds_path):
+def routed(gds_path, marks_path=None):
     # Routed layout: metal from M2 up, one colour a layer
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -23,10 +24,39 @@ def routed(gds_path):
         properties.frame_color = colour
         properties.dither_pattern = 0 if layer != 235 else 1
         view.insert_layer(view.end_layers(), properties)
+    if marks_path:
+        mark(view, marks_path)
     view.max_hier()
     box = view.active_cellview().layout().top_cell().dbbox()
     view.zoom_box(box)
     view.save_image(png_path, width, round(width * box.height() / box.width()))
+
+
+def mark(view, marks_path):
+    # Cells named in the marks file (name and box in um), each drawn as a
+    # square of 4 um on a layer of its own so that a single cell shows
+    layout = view.active_cellview().layout()
+    top = layout.top_cell()
+    layer = layout.layer(999, 0)
+    count = 0
+    with open(marks_path) as lines:
+        for line in lines:
+            words = line.split()
+            if len(words) != 5:
+                sys.exit(f"image: unreadable mark line in {marks_path}: {line.strip()}")
+            x0, y0, x1, y1 = (float(value) for value in words[1:])
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            top.shapes(layer).insert(db.DBox(x - 2, y - 2, x + 2, y + 2))
+            count += 1
+    if count == 0:
+        sys.exit(f"image: no marks in {marks_path}")
+    properties = lay.LayerPropertiesNode()
+    properties.source = "999/0"
+    properties.fill_color = 0xff00ff
+    properties.frame_color = 0x000000
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+    print(f"image: {count} cells marked")
 
 
 def congestion(guide_path, adjustment):
@@ -73,7 +103,7 @@ def congestion(guide_path, adjustment):
 
 
 if kind == "routed":
-    routed(source)
+    routed(source, sys.argv[4] if len(sys.argv) > 4 else None)
 else:
     congestion(source, float(sys.argv[4]))
 print(f"image: {png_path}")
