@@ -214,8 +214,10 @@ lesser points below them. Bench runs are named by their ``+test`` argument.
        and the gate takes the place of 1.1's pin buffer, tapped 110 ps ahead
        of the registers' mean at SS; the read shift and write delay go ahead
        of the gate. Every read gate's enable is the valid flag of stage r-2.
-     - the tree stage's arrivals at the 16 bank pins against the registers'
-       mean and the read classes' setup at SS, in the run records of 1.2
+     - the tree stage's arrivals at the 16 bank pins and the read classes'
+       setup at SS: in run r14 the bank rclk pins arrived 6.1 to 20.6 ps
+       before the registers' mean (1.1: 6.4 to 24.8 ps) and no read class
+       was under 24.7 ps at sign-off (``runs/r14_gates.rst``)
    * - PR-2
      - The macro model returns unknown data after an rclk edge without a
        read, so a design that used a bank's data without a read failed the

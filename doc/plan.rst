@@ -1258,6 +1258,11 @@ tree's buffers can give: the 997 BUFx12 of r13 took 6.92 mW, and the same
 tree in BUFx8 takes about a third less. The idle and two-term ratios rise
 slightly as full load falls (about 5.6% and 39.7% at 24.9 mW).
 
+Run r14 measured 44.97 mW at sign-off, with the 16 bank pins at 0.84 mW
+(``runs/r14_gates.rst``). Its standard cells stayed at 26.04 mW, because 878
+of the tree's 1,174 buffers were still BUFx12, and it missed setup at SS by
+11.3 ps on the merge's ``p_len`` registers.
+
 
 Status
 ======

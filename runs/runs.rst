@@ -208,3 +208,16 @@ area without taps and macros.
      - 0 from the router's check and at sign-off
      - 8,599
      - `r13 <r13_release.rst>`_
+   * - r14
+     - 0dcbf8e
+     - release 1.2's changes (bank clock gates, pair bound sums, BUFx8
+       buffer list, port hold margin) to GDS and sign-off, not a release
+       run (SIGNOFF FAIL: setup at SS on five ``p_len`` registers; power
+       44.97 mW against the goal of 46.0)
+     - -11.3
+     - -35.4
+     - +8.8 at FF
+     - 0 at global route
+     - 0 from the router's check and at sign-off
+     - 8,605
+     - `r14 <r14_gates.rst>`_

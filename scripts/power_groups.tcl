@@ -63,7 +63,7 @@ proc origin {name master stage} {
   if {[regexp {^(load_slew|wire|max_cap|fanout)\d+$} $name]} {
     return repair
   }
-  if {[regexp {^(rebuffer|split|clone)\d+$} $name]} {
+  if {[regexp {^(rebuffer|split|clone)\d*$} $name]} {
     return setup
   }
   if {[regexp {^(clkbuf_|delaybuf_|clkdelay_)} $name]} {

@@ -28,6 +28,43 @@ ECO 1 added and removed (release 1.1).
 
 ## Status
 
+Release 1.2 (power recovery, plan section Release 1.2) is in progress and
+not signed off. Its lock is in place: the testbench and cases are release
+1.1's, and level `bse` has the power goal of at most 46.0 mW and the hand-off
+margin of 5 ps of setup and hold as goals. What has landed: release 1.1's
+function in `rtl/`; a clock gate of its own on each of the 16 register-file
+bank clock pins; the tree stage that hangs each bank gate where 1.1 hung the
+pin's buffer; the read data check (`make bench-latency`) with two mutants
+that it rejects; the bank gate check in `make check-gated` with its fault
+case; the split of sign-off's power by group and cell origin
+(`make power-groups`, `runs/r13_power.rst`); the merge's bound sums formed
+per stream pair ahead of the pop; a clock buffer list of BUFx4 and BUFx8
+(the root buffer stays BUFx12); and 40 ps
+of hold on input-port paths at the tree stage.
+
+Run r14 (`runs/r14_gates.rst`, commit 0dcbf8e, not a release run) took
+these changes to GDS and sign-off: SIGNOFF FAIL at `bse`, with 26 checks
+passing, among them the power goal at 44.97 mW (1.1: 57.45 mW), hold at
++8.8 ps at FF, drc, lvs and ir. It failed setup at SS by 11.3 ps on five
+`p_len` registers of the merge (the bound sums, which limited 1.1, are at
++6.6 ps and later), the setup margin goal with it, and the record check,
+which compares power with 1.0.1's recorded figure. The 16 bank clock pins
+take 0.84 mW (1.1: 13.18 mW), and they arrive 6 to 21 ps before the
+registers' mean at the tree stage, as in 1.1. Every own check and fault
+case passed; the standard cells take 26.04 mW at full load against the
+target of 24.9 mW, because the tree still holds 878 BUFx12.
+
+Open for 1.2:
+
+- Setup at SS (-11.3 ps on `p_len`, hand-off margin +5 ps): a third gate
+  skew round after hold repair would delay the P registers' gate by two
+  buffers (+36 ps on a copy of r14's global route database, before hold
+  repair).
+- Standard-cell power at full load: 26.04 mW against 24.9 mW. The inner
+  levels of the clock tree are still BUFx12 (6.41 mW).
+- The release run itself: one `make signoff RECORD=1` from a clean
+  checkout, the views of 1.2, and DRC seeds on 1.2's GDS.
+
 Signed off: releases 1.0, 1.0.1 and 1.1. Release 1.1 (ECO 1) is the ECO
 part of the same run as 1.0.1, signed off at `bse_eco1` (section ECO 1
 below). Release 1.0.1 (r10's RTL with the pins
@@ -222,9 +259,11 @@ pytest.
 | `make signoff` | rebuilds what changed through GDS, then runs `signoff run signoff/bse.toml` and every own check with its fault case; `RECORD=1` records sign-off's figures in `runs/signoff.csv` |
 | `make eco1`, `make eco1-signoff`, `make eco1-views`, `make eco1-test` | at c886c18 only: ECO 1 (release 1.1) on 1.0.1's final database, its sign-off at `bse_eco1`, its views and its tests on the patched copy |
 | `scripts/drc_seeds.sh FIRST LAST [PARALLEL] [JOBS]` | sign-off's drc on the final GDS with more seeds, each in its own folder, then the table of windows drawn (`scripts/drc_windows.py`) |
+| `make power-groups` | splits sign-off's power folder by group (macro clock pins, assumed macro power, clock tree, flop clock pins, other cells, leakage) and by the stage that made each cell, into `build/bse/reports/power_groups.txt` (`power-groups-fault` must see a truncated table rejected) |
+| `make bank-gates-image` | the routed picture with the 16 bank clock gates marked, `build/bse/bank_gates.png` |
 | `make views` | the hand-off views from the final database (abstract LEF, Liberty and SPEF for each corner, a standalone SDC for each mode, netlist, GDS) in `build/bse/views` |
 | `make views-readback` | reads every view back in OpenROAD and KLayout and writes `build/bse/views/readback.txt` (`views-readback-fault` must see it fail) |
-| `make bench-latency` | the ten testbench runs with the root latency checker bound in (`bench-latency-fault` must see both mutants fail) |
+| `make bench-latency` | the testbench runs with the root latency and read data checkers bound in (`bench-latency-fault` must see all four mutants fail) |
 | `python3 scripts/timing_classes.py FILE` | splits a sign-off timing table's setup endpoints by path class |
 | `DEPTH_ODB=build/bse/4_cts.odb DEPTH_OUT=FILE THREADS=4 openroad -exit -no_init scripts/clock_tree_depth.tcl` | splits each register's clock arrival at SS into the tree builder's delay buffers, gate skew and the branch's own depth (needs `PLATFORM_DIR` and `BUILD_DIR` as the Makefile exports them) |
 | `bash tb/run.sh` | the ten testbench runs on the RTL |
@@ -236,7 +275,7 @@ pytest.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `sim/` | behavioural models of the macros and the clock-gate cell |
+| `sim/` | behavioural models of the macros and the clock-gate cell, and the read data checker |
 | `model/` | reference model and test case generator |
 | `tb/` | top-level testbench and heap unit bench |
 | `tests/cases/` | generated test inputs and expected results |
