@@ -224,9 +224,11 @@ The standard cells did not come down: 26.04 mW at full load from
 5.1% and 37.1%. The tree still holds 878 BUFx12 (6.41 mW) of its 1,174
 buffers, against 997 in r13, although BUFx12 was taken out of the buffer
 list: the stage still names it as the root buffer, and the tree builder's
-log shows BUFx8 as its characterization and sink buffer. Where the builder
-takes BUFx12 for the inner levels was not traced in this run; the builder
-also has a ``-tree_buf`` option, which the stage leaves unset. At the kit's
+log shows BUFx8 as its characterization and sink buffer. The BUFx12 are
+the levels of each gated net's tree (``clkbuf_*__f_*``, 176 of them under
+the dividers' stage gates) and the builder's 108 balancing delay buffers
+(``delaybuf_*``), all in the root buffer's cell; the builder also has a
+``-tree_buf`` option, which the stage leaves unset. At the kit's
 tables a BUFx8 draws about two thirds of a BUFx12's internal energy an
 edge, which would be about 2 mW on 878 buffers.
 
