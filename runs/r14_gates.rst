@@ -250,14 +250,29 @@ case, then ``make power-groups power-groups-fault``); each passed:
 setup repair buffer without a number), which its origin rules did not
 match; the rule now takes the name with or without a number.
 
+A tree-stage trial
+==================
+
+A tree stage on r14's placement with BUFx8 also as the root buffer, in a
+folder of its own, was stopped in its hold repair so that the work could
+land. Its log shows the cost of the weaker taps: the tree's registers
+moved later (406.6 to 456.5 ps at SS after the trim, against 397.6 to
+444.0 ps in r14), and the bank rclk pins arrived 6.8 to 21.2 ps after the
+registers' mean instead of before it, since the net that feeds all 16
+gates was now driven by a BUFx8. BUFx8 as the root buffer therefore needs
+the bank gates' tap to follow the drive of the net it taps. The trial
+reached no power figure, and the third gate skew round that it also
+carried was not reached.
+
 What follows
 ============
 
 - A third gate skew round after hold repair, with hold repaired again on
   what it moves: on r14's tree database the existing rules then delay the
   P gate by two buffers.
-- Find where the tree builder takes BUFx12 and give the inner levels BUFx8
-  (root buffer or ``-tree_buf``), for the standard-cell power target.
+- BUFx8 for the gated nets' tree levels and delay buffers (root buffer or
+  ``-tree_buf``), for the standard-cell power target, with the bank gates'
+  tap set from the tapped net's drive (trial above).
 - The global route repair stalled at +1.5 ps on the sum's entry gate and
   repaired 20% of the failing endpoints a pass; three classes (lane
   divider, the sum's gate enable, lane term score) stood at +11 to +13 ps,
