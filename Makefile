@@ -19,7 +19,7 @@ PLATFORM := flow/platform.tcl
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/1_scan.odb
-floorplan: $(BUILD)/2_3_pdn.odb
+floorplan: $(BUILD)/2_4_spares.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/place_timing.txt $(BUILD)/place.png
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb $(BUILD)/congestion.png
@@ -77,13 +77,21 @@ $(BUILD)/pdn.sha256: $(BUILD)/2_2_tapcell.odb FORCE
 $(BUILD)/2_3_pdn.odb: $(BUILD)/pdn.sha256
 	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
+# SPARE CELLS
+# Fixed groups on a grid over the core, before the placer runs
+$(BUILD)/spares.sha256: $(BUILD)/2_3_pdn.odb FORCE
+	$(call stamp,$< flow/spares.tcl $(PLATFORM) flow/settings/floorplan.tcl)
+$(BUILD)/2_4_spares.odb: $(BUILD)/spares.sha256
+	$(call stage,spares,$(OPENROAD) flow/spares.tcl)
+	@grep "^spares: [0-9]* groups" $(BUILD)/logs/spares.log
+
 # SCAN CHAINS
 # flow/global_place.tcl sources the stitching script after global placement.
 export SCAN_STITCH_TCL := flow/scan_stitch.tcl
 
 # PLACEMENT
 PLACE_SETTINGS := $(PLATFORM) $(SDC) flow/settings/synth.tcl flow/settings/place.tcl
-$(BUILD)/global_place.sha256: $(BUILD)/2_3_pdn.odb FORCE
+$(BUILD)/global_place.sha256: $(BUILD)/2_4_spares.odb FORCE
 	$(call stamp,$< flow/global_place.tcl $(SCAN_STITCH_TCL) $(PLACE_SETTINGS))
 $(BUILD)/3_1_global_place.odb: $(BUILD)/global_place.sha256
 	$(call stage,global_place,$(OPENROAD) flow/global_place.tcl)
@@ -101,9 +109,29 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.sha256
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 	@grep "^cts: final" $(BUILD)/logs/cts.log
 
+# TREE-STAGE POWER
+# Standard-cell power at full load on the tree stage's placement parasitics.
+# Sign-off read 0.7 mW more than this on release 1.2's routed layout against
+# its 24.9 mW target, so a tree stage above 24.2 mW stops the run before routing.
+CTS_POWER_LIMIT_MW := 24.2
+POWER_SOURCES := scripts/power_ratio.sh scripts/power_ratio.tcl tb/power/power_tb.sv tb/bse_tb.sv tb/scan/write_netlist.tcl \
+  tb/scan/cell_models.tcl tb/power/activity_window.awk
+$(BUILD)/cts_power.sha256: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$< $(POWER_SOURCES))
+$(BUILD)/reports/cts_power.txt: $(BUILD)/cts_power.sha256
+	$(call stage,cts_power,scripts/power_ratio.sh $(BUILD)/4_cts.odb)
+	@awk -v limit=$(CTS_POWER_LIMIT_MW) '/^power_full_mw / { found = 1; power = $$2 } \
+	  END { if (!found) { print "cts_power: no power_full_mw line"; exit 1 } \
+	  verdict = power <= limit ? "PASS" : "FAIL"; printf "cts_power_full_mw %s limit %s %s\n", power, limit, verdict; exit (verdict != "PASS") }' \
+	  $(BUILD)/logs/cts_power.log > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+cts-power: $(BUILD)/reports/cts_power.txt
+.PHONY: cts-power
+
 # ROUTING
 ROUTE_SETTINGS := $(CTS_SETTINGS) flow/settings/route.tcl
-$(BUILD)/global_route.sha256: $(BUILD)/4_cts.odb FORCE
+$(BUILD)/global_route.sha256: $(BUILD)/4_cts.odb $(BUILD)/reports/cts_power.txt FORCE
 	$(call stamp,$< flow/global_route.tcl flow/split_loads.tcl $(ROUTE_SETTINGS))
 $(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.sha256
 	$(call stage,global_route,$(OPENROAD) flow/global_route.tcl)
@@ -186,6 +214,14 @@ OWN_SPEF ?= $(if $(filter $(BUILD)/6_final.odb,$(OWN_ODB)),$(BUILD)/6_final.spef
 check-clock-tree:
 	CHECK_ODB=$(OWN_ODB) CHECK_SPEF=$(OWN_SPEF) $(OPENROAD) scripts/clock_tree_check.tcl
 
+# Sign-off's constraint check counts the spare flops' tied clock pins as
+# unclocked registers; this one allows those and nothing else, in both modes.
+OWN_CHECKS += check-constraints
+.PHONY: check-constraints
+check-constraints:
+	CHECK_ODB=$(OWN_ODB) CHECK_MODE=func $(OPENROAD) scripts/constraint_check.tcl
+	CHECK_ODB=$(OWN_ODB) CHECK_MODE=shift $(OPENROAD) scripts/constraint_check.tcl
+
 # FAULT CASES
 # Every own check must reject its bad input from tests/cases/, and by its figure.
 OWN_FAULTS := check-four-state-fault check-slvt-fault check-gated-fault check-scan-chains-fault check-scan-shift-fault \
@@ -240,6 +276,15 @@ check-clock-tree-fault:
 	! CHECK_ODB=$(BUILD)/fault_clock_pin.odb $(OPENROAD) scripts/clock_tree_check.tcl >> $(BUILD)/logs/clock_tree_fault.log 2>&1
 	grep -q "^clock_skew_ps [0-9.]* limit 100 FAIL" $(BUILD)/logs/clock_tree_fault.log
 	@echo "check-clock-tree-fault: the flop behind eight extra buffers was rejected"
+
+check-constraints-fault:
+	@mkdir -p $(BUILD)/logs
+	FAULT_IN=$(OWN_ODB) FAULT_OUT=$(BUILD)/fault_clock_tied.odb $(OPENROAD) tests/cases/flop_clock_tied_low.tcl > $(BUILD)/logs/constraints_fault.log 2>&1
+	! CHECK_ODB=$(BUILD)/fault_clock_tied.odb CHECK_MODE=func $(OPENROAD) scripts/constraint_check.tcl >> $(BUILD)/logs/constraints_fault.log 2>&1
+	grep -q "^constraints_func FAIL (constraints: unclocked register pin u_cmd.word_valid_reg/CLK)" $(BUILD)/logs/constraints_fault.log
+	@echo "check-constraints-fault: the command unit's flop on a tie net was rejected"
+OWN_FAULTS += check-constraints-fault
+.PHONY: check-constraints-fault
 OWN_CHECKS += $(OWN_FAULTS)
 
 # POWER RATIOS
@@ -263,7 +308,7 @@ OWN_CHECKS += power-ratio power-ratio-fault
 # clock tree, other cells and leakage, and by the stage that made each cell.
 # It needs sign-off's power folder, so it runs after signoff run.
 SIGNOFF_OUT := build/signoff/bse
-POWER_STAGES = $(BUILD)/1_scan.odb $(BUILD)/3_1_global_place.odb $(BUILD)/3_place.odb $(BUILD)/4_1_cts_tree.odb \
+POWER_STAGES = $(BUILD)/1_scan.odb $(BUILD)/2_4_spares.odb $(BUILD)/3_1_global_place.odb $(BUILD)/3_place.odb $(BUILD)/4_1_cts_tree.odb \
   $(BUILD)/4_cts.odb $(BUILD)/5_1_global_route.odb $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb $(BUILD)/6_final.odb
 power-groups:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

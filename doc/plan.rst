@@ -1284,6 +1284,108 @@ buffers came to 5.82 mW (939 BUFx8, 207 BUFx12), and the third round
 delayed the P gate by two BUFx2, which took ``p_len`` to +28.3 ps.
 
 
+Release 1.3: spare cells
+========================
+
+Release 1.3 implements release 1.2 again from the same RTL, at the same clock
+and in the same outline and pin placement, with groups of spare cells spread
+over the core, so that a later change of function can be made in the metal
+layers alone. Every target of release 1.2 stays.
+
+Spare groups
+------------
+
+A group is one row of 19 LVT cells, 7.398 um long, named ``spare_NN_ROLE_I``:
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - cell
+     - count
+     - inputs held by
+   * - INVx2, BUFx4, HB2xp67
+     - 2, 1, 1
+     - low tie
+   * - NAND2xp5, AND2x2
+     - 2, 2
+     - high tie
+   * - NOR2xp33, OR2x2
+     - 2, 2
+     - low tie
+   * - AOI22xp5, OAI22xp5
+     - 1, 1
+     - high tie
+   * - XOR2xp5
+     - 1
+     - low tie
+   * - SDFHx1
+     - 2
+     - low tie (CLK, D, SE and SI)
+   * - TIELOx1, TIEHIx1
+     - 1, 1
+     - drive nets ``spare_NN_low`` and ``spare_NN_high``
+
+Outputs are left open. The flops are the design's own scan type, so a flop
+that an ECO uses can take a chain slot. Their clock pins are tied low, so
+they are no sinks of the tree and draw no clock power, and they stay off the
+chains and out of every gated domain until an ECO uses them. Such an ECO
+connects the clock pin to the nearest leaf net and the scan pins into the
+nearest chain, and lists the flop under its frozen table's exceptions. The
+BUFx4 drives a spread load such as a zero detect into several groups, and the
+HB2xp67 mends a hold miss that an ECO creates.
+
+Placement
+---------
+
+``flow/spares.tcl`` runs after the power grid and before global placement,
+so the placer works around the groups and no later stage displaces their
+neighbours. Groups stand on a 15 um grid over the core. A grid point over a
+macro gets none, and every other point takes the nearest free span of one
+row within 8 um in x and 1.6 um in y. Rows are already cut around the macros
+and their halos, so a span inside one row keeps clear of both. Each heap
+level's channel between its two banks must hold a group, where the level's
+controller sits, and eight more groups stand over the command decoder and
+result packer behind the east pins (release 1.2 placed those units at x 50
+to 104 um and y 131 to 150 um). The groups are FIRM, and the cells and tie
+nets are dont_touch, so repair neither resizes them nor buffers their ties.
+
+On release 1.2's power grid (trial x1) the stage places 72 groups, 64 from
+the grid (six points fall on macros) and 8 over the command and result
+units, with two groups in each channel of levels 7 and 8 and one in those
+of levels 5 and 6. That is 1,368 cells and 142 um² (0.9% of the core), and
+no point of any row is farther than 13.2 um (x plus y) from a group.
+
+Flow changes
+------------
+
+- The scan stitching leaves ``spare_*`` flops off the chains.
+- The constraint check at global placement allows unclocked register pins
+  only where they are spare flops' tied clocks, and still stops on any other.
+- The power split by origin counts the spare groups as their own origin.
+
+Tree-stage power
+----------------
+
+The spares' own leakage is a few microwatts, but 1.3 places, builds the tree
+and repairs hold again, and release 1.2 met its 24.9 mW standard-cell target
+by 0.08 mW. Standard-cell power at full load is therefore read on the tree
+stage's database with placement parasitics (``make cts-power``, the power
+script on ``4_cts.odb``), and a run above 24.2 mW stops before routing. In
+release 1.2's trial x5 the tree stage read 24.13 mW and sign-off 24.82 mW.
+
+Checks
+------
+
+``make check-spares`` reads the final database against the spare stage's:
+every group complete with its types and in its place, every spare input on
+its group's tie net, no spare output connected, every spare flop's clock on
+the low net, and the largest distance from a standard cell to its nearest
+group against 15 um. Its fault case is a spare input left floating. The scan
+and gating checks count spare flops apart by name, and the gated share is
+given with and without them.
+
+
 Status
 ======
 

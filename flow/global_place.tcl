@@ -4,15 +4,14 @@ source flow/settings/place.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $build/2_3_pdn.odb
+read_db $build/2_4_spares.odb
 read_timing func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # CONSTRAINT CHECK
-# An endpoint without a constraint, an unclocked register or a loop stops the flow.
-if {![check_setup -verbose]} {
-  error "global_place: the constraints leave paths unchecked"
-}
+source flow/constraint_check.tcl
+set spare_clocks [check_constraints global_place]
+puts "global_place: constraints checked, $spare_clocks unclocked register pins, every one a spare flop's tied clock"
 
 # GLOBAL PLACEMENT
 set_dont_use $dont_use_cells

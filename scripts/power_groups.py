@@ -15,6 +15,7 @@ ORIGINS = [
     ("synthesized", "synthesized logic (clock gates included)"),
     ("scan", "scan flops (synthesized flops, scan twins)"),
     ("tie", "tie cells"),
+    ("spare", "spare groups (cells and their ties)"),
     ("port", "port buffers"),
     ("placement", "buffers of timing-driven placement"),
     ("repair", "design repair (slew, capacitance, wire)"),

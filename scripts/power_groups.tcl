@@ -25,8 +25,9 @@ set synthesis_stage [lindex $stages 0]
 # buffers (input, output), timing-driven placement (place), design repair
 # (load_slew, wire, max_cap, fanout), setup repair (rebuffer, split, clone)
 # and hold repair (hold); the tree stage's own names (clkbuf_, delaybuf_,
-# clkdelay_, chain_head_hold_, hold_patch_); the global route stage's load
-# split (NAME_splitN) and the ECO stage's hold patch (eco_hold_).
+# clkdelay_, chain_head_hold_, hold_patch_), the spare groups (spare_NN_),
+# the global route stage's load split (NAME_splitN) and the ECO stage's hold
+# patch (eco_hold_).
 proc origin {name master stage} {
   global synthesis_stage
   if {[$master isBlock]} {
@@ -42,6 +43,9 @@ proc origin {name master stage} {
     return physical
   }
   set cell [$master getName]
+  if {[regexp {^spare_\d+_} $name]} {
+    return spare
+  }
   if {$stage eq $synthesis_stage} {
     if {[string match TIE* $cell]} {
       return tie
