@@ -281,6 +281,15 @@ power-groups-fault: power-groups
 .PHONY: power-groups power-groups-fault
 OWN_CHECKS += power-groups power-groups-fault
 
+# HOLD CELLS BY PATH CLASS
+# Hold repair's cells counted by the paths they delay, with area and leakage
+# at TT. A measurement, so it stays out of OWN_CHECKS; it stops only when
+# some cell reaches no classed endpoint.
+hold-classes:
+	@mkdir -p $(BUILD)/reports
+	CHECK_ODB=$(OWN_ODB) HOLD_CLASSES_REPORT=$(BUILD)/reports/hold_classes.txt $(OPENROAD) scripts/hold_classes.tcl
+.PHONY: hold-classes
+
 # A release run records its figures in runs/signoff.csv: make signoff RECORD=1
 SIGNOFF_THREADS := 8
 SIGNOFF_RECORD := $(if $(RECORD),--record)

@@ -253,6 +253,7 @@ pytest.
 | `make eco1`, `make eco1-signoff`, `make eco1-views`, `make eco1-test` | at c886c18 only: ECO 1 (release 1.1) on 1.0.1's final database, its sign-off at `bse_eco1`, its views and its tests on the patched copy |
 | `scripts/drc_seeds.sh FIRST LAST [PARALLEL] [JOBS]` | sign-off's drc on the final GDS with more seeds, each in its own folder, then the table of windows drawn (`scripts/drc_windows.py`) |
 | `make power-groups` | splits sign-off's power folder by group (macro clock pins, assumed macro power, clock tree, flop clock pins, other cells, leakage) and by the stage that made each cell, into `build/bse/reports/power_groups.txt` (`power-groups-fault` must see a truncated table rejected) |
+| `make hold-classes` | counts hold repair's cells by the class of path they delay (scan chain links, each unit, ports, clock-gate enables, shared), with area and leakage at TT, into `build/bse/reports/hold_classes.txt`; `OWN_ODB` picks the database |
 | `make bank-gates-image` | the routed picture with the 16 bank clock gates marked, `build/bse/bank_gates.png` |
 | `make views` | the hand-off views from the final database (abstract LEF, Liberty and SPEF for each corner, a standalone SDC for each mode, netlist, GDS) in `build/bse/views` |
 | `make views-readback` | reads every view back in OpenROAD and KLayout and writes `build/bse/views/readback.txt` (`views-readback-fault` must see it fail) |
