@@ -343,7 +343,8 @@ FORCE:
 # The project's test command: model tests, heap unit bench, signoff's
 # function checks, the flow through global placement with the floorplan
 # check and its fault case, the early constraint check on the placed
-# database, and the root latency checks with their mutants.
+# database, the root latency checks with their mutants, and ECO 2's function
+# on its patched copy with its fault cases.
 SIGNOFF_JOBS ?= 6
 test:
 	python3 -m pytest -q model/test_model.py
@@ -354,6 +355,7 @@ test:
 	$(MAKE) check-floorplan-fault
 	signoff run signoff/bse.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff/early
 	$(MAKE) bench-latency bench-latency-fault
+	$(MAKE) eco2-test eco2-test-fault
 .PHONY: test
 
 # ROOT LATENCY
@@ -438,3 +440,8 @@ views-readback-fault:
 	grep -q "^views_readback FAIL (func: .*not found" $(BUILD)/logs/views_readback_fault.log
 	@echo "views-readback-fault: the SDC with an unknown port was rejected"
 .PHONY: views views-readback views-readback-fault
+
+# ECO 2
+# An OPEN whose k field is 0 opens the whole heap (release 1.4). Its RTL and
+# bench changes are patches applied to a copy under build/eco2.
+include eco/eco2_src.mk eco/eco2_test.mk
