@@ -11,7 +11,9 @@ This document gives what is seen at the ports. The function, the arithmetic
 and the pipeline behind them are in the Shaunavon-BSE plan. Its rules are
 those of release 1.1 and later, whose result bursts are 8 beats long.
 Releases 1.0 and 1.0.1 sent bursts of 16 beats; the section Bursts in
-release 1.0 lists every difference.
+release 1.0 lists every difference. Release 1.4 adds one rule, by which an
+OPEN with k 0 opens the query with k = 511. It is marked as 1.4's where it
+stands.
 
 
 Ports
@@ -302,7 +304,7 @@ OPEN
      - 0x2
    * - [8:0]
      - k
-     - 1 to 511
+     - 1 to 511, and 0 from release 1.4
    * - [23:16]
      - term mask
      - bit s makes stream s active, at least one bit set
@@ -330,6 +332,11 @@ OPEN
 OPEN takes effect when its last payload word is accepted. The state becomes
 QUERY, the query's k, mask, k1+1, idf and bounds are held for the query, and
 post_ready of the active streams may rise.
+
+From release 1.4 a k field of 0 opens the query with k = 511, so that the
+host can ask for every entry that the heap holds without knowing its size.
+Up to release 1.3 an OPEN with k 0 is an error. An OPEN with term mask 0 is
+an error in every release.
 
 CLOSE
 -----
@@ -436,8 +443,11 @@ next header.
      - header and following payload dropped
    * - TABLE with count 0, or start + count above 256
      - header and payload dropped, table unchanged
-   * - OPEN with k 0 or term mask 0
+   * - OPEN with term mask 0, whatever its k
      - header and payload dropped, state stays IDLE
+   * - OPEN with k 0, up to release 1.3
+     - header and payload dropped, state stays IDLE. From release 1.4 this is
+       no error, and the query opens with k = 511 (see OPEN).
    * - payload word with no packet open
      - dropped
    * - payload word beyond the count of its packet
