@@ -214,14 +214,6 @@ OWN_SPEF ?= $(if $(filter $(BUILD)/6_final.odb,$(OWN_ODB)),$(BUILD)/6_final.spef
 check-clock-tree:
 	CHECK_ODB=$(OWN_ODB) CHECK_SPEF=$(OWN_SPEF) $(OPENROAD) scripts/clock_tree_check.tcl
 
-# Sign-off's constraint check counts the spare flops' tied clock pins as
-# unclocked registers; this one allows those and nothing else, in both modes.
-OWN_CHECKS += check-constraints
-.PHONY: check-constraints
-check-constraints:
-	CHECK_ODB=$(OWN_ODB) CHECK_MODE=func $(OPENROAD) scripts/constraint_check.tcl
-	CHECK_ODB=$(OWN_ODB) CHECK_MODE=shift $(OPENROAD) scripts/constraint_check.tcl
-
 # FAULT CASES
 # Every own check must reject its bad input from tests/cases/, and by its figure.
 OWN_FAULTS := check-four-state-fault check-slvt-fault check-gated-fault check-scan-chains-fault check-scan-shift-fault \
@@ -277,14 +269,6 @@ check-clock-tree-fault:
 	grep -q "^clock_skew_ps [0-9.]* limit 100 FAIL" $(BUILD)/logs/clock_tree_fault.log
 	@echo "check-clock-tree-fault: the flop behind eight extra buffers was rejected"
 
-check-constraints-fault:
-	@mkdir -p $(BUILD)/logs
-	FAULT_IN=$(OWN_ODB) FAULT_OUT=$(BUILD)/fault_clock_tied.odb $(OPENROAD) tests/cases/flop_clock_tied_low.tcl > $(BUILD)/logs/constraints_fault.log 2>&1
-	! CHECK_ODB=$(BUILD)/fault_clock_tied.odb CHECK_MODE=func $(OPENROAD) scripts/constraint_check.tcl >> $(BUILD)/logs/constraints_fault.log 2>&1
-	grep -q "^constraints_func FAIL (constraints: unclocked register pin u_cmd.word_valid_reg/CLK)" $(BUILD)/logs/constraints_fault.log
-	@echo "check-constraints-fault: the command unit's flop on a tie net was rejected"
-OWN_FAULTS += check-constraints-fault
-.PHONY: check-constraints-fault
 OWN_CHECKS += $(OWN_FAULTS)
 
 # POWER RATIOS

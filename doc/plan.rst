@@ -1361,7 +1361,10 @@ Flow changes
 
 - The scan stitching leaves ``spare_*`` flops off the chains.
 - The constraint check at global placement allows unclocked register pins
-  only where they are spare flops' tied clocks, and still stops on any other.
+  only where they are spare flops' clocks on their group's low tie net, and
+  still stops on any other. OpenSTA's own check lists those pins, while
+  sign-off's passes a clock pin held by a tie (its constraint check passed
+  on release 1.2's final netlist with the groups added, in both modes).
 - The power split by origin counts the spare groups as their own origin.
 
 Tree-stage power

@@ -1,5 +1,6 @@
 # Spare flops have their clock pins tied low, so they are the only unclocked
-# registers allowed. Returns the number of those.
+# registers allowed: OpenSTA's check lists them, and sign-off passes a clock
+# pin held by a tie. Returns the number of those.
 proc check_unclocked {where} {
   with_output_to_variable unclocked {
     check_setup -verbose -no_clock
