@@ -19,7 +19,7 @@ PLATFORM := flow/platform.tcl
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/1_scan.odb
-floorplan: $(BUILD)/2_3_pdn.odb
+floorplan: $(BUILD)/2_4_spares.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/place_timing.txt $(BUILD)/place.png
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb $(BUILD)/congestion.png
@@ -77,13 +77,21 @@ $(BUILD)/pdn.sha256: $(BUILD)/2_2_tapcell.odb FORCE
 $(BUILD)/2_3_pdn.odb: $(BUILD)/pdn.sha256
 	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
+# SPARE CELLS
+# Fixed groups on a grid over the core, before the placer runs
+$(BUILD)/spares.sha256: $(BUILD)/2_3_pdn.odb FORCE
+	$(call stamp,$< flow/spares.tcl $(PLATFORM) flow/settings/floorplan.tcl)
+$(BUILD)/2_4_spares.odb: $(BUILD)/spares.sha256
+	$(call stage,spares,$(OPENROAD) flow/spares.tcl)
+	@grep "^spares: [0-9]* groups" $(BUILD)/logs/spares.log
+
 # SCAN CHAINS
 # flow/global_place.tcl sources the stitching script after global placement.
 export SCAN_STITCH_TCL := flow/scan_stitch.tcl
 
 # PLACEMENT
 PLACE_SETTINGS := $(PLATFORM) $(SDC) flow/settings/synth.tcl flow/settings/place.tcl
-$(BUILD)/global_place.sha256: $(BUILD)/2_3_pdn.odb FORCE
+$(BUILD)/global_place.sha256: $(BUILD)/2_4_spares.odb FORCE
 	$(call stamp,$< flow/global_place.tcl $(SCAN_STITCH_TCL) $(PLACE_SETTINGS))
 $(BUILD)/3_1_global_place.odb: $(BUILD)/global_place.sha256
 	$(call stage,global_place,$(OPENROAD) flow/global_place.tcl)

@@ -4,7 +4,7 @@ source flow/settings/place.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $build/2_3_pdn.odb
+read_db $build/2_4_spares.odb
 read_timing func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

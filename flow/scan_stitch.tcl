@@ -1,10 +1,11 @@
 # SCAN FLOPS BY LOCATION
 # Each chain takes one horizontal band of the core, with an equal share of the
-# flops, chain 0 at the north edge beside the scan ports.
+# flops, chain 0 at the north edge beside the scan ports. Spare flops stay
+# off the chains until an ECO uses one.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }

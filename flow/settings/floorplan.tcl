@@ -35,3 +35,39 @@ set macro_orientations {
 
 # POWER GRID
 set supply_pin_layer M7
+
+# SPARE CELLS
+# One group is a row of LVT cells with a low and a high tie; the flops are
+# the scan type so that a used one can take a chain slot.
+set spare_group {
+  TIELOx1 low
+  INVx2 inv
+  INVx2 inv
+  BUFx4 buf
+  HB2xp67 hold
+  NAND2xp5 nand
+  NAND2xp5 nand
+  NOR2xp33 nor
+  NOR2xp33 nor
+  AND2x2 and
+  AND2x2 and
+  OR2x2 or
+  OR2x2 or
+  AOI22xp5 aoi
+  OAI22xp5 oai
+  XOR2xp5 xor
+  SDFHx1 flop
+  SDFHx1 flop
+  TIEHIx1 high
+}
+set spare_high_inputs {NAND2xp5 AND2x2 AOI22xp5 OAI22xp5}  ;# the rest, and every flop pin, go low
+set spare_pitch 15.0                     ;# grid over the core, um
+set spare_search {8.0 1.62}              ;# x and y reach from a grid point to a free row span, um
+# Over the command decoder and result packer, between the two northern grid
+# rows (release 1.2 placed them at x 50 to 104 um, y 131 to 150 um)
+set spare_extra_points {
+  61.0 133.5  61.0 140.5
+  76.0 133.5  76.0 140.5
+  91.0 133.5  91.0 140.5
+  102.5 133.5 102.5 140.5
+}
