@@ -169,8 +169,8 @@ OWN_CHECKS :=
 # OWN CHECKS
 # Each prints one figure line and exits non-zero on a miss.
 OWN_ODB ?= $(BUILD)/6_final.odb
-OWN_CHECKS += check-four-state check-slvt check-gated check-scan-chains check-scan-shift check-clock-tree
-.PHONY: check-four-state check-slvt check-gated check-scan-chains check-scan-shift check-clock-tree
+OWN_CHECKS += check-four-state check-slvt check-gated check-scan-chains check-scan-shift check-clock-tree check-spares
+.PHONY: check-four-state check-slvt check-gated check-scan-chains check-scan-shift check-clock-tree check-spares
 
 check-four-state:
 	FOUR_STATE_BUILD=$(BUILD)/four_state scripts/four_state_sim.sh
@@ -194,10 +194,16 @@ OWN_SPEF ?= $(if $(filter $(BUILD)/6_final.odb,$(OWN_ODB)),$(BUILD)/6_final.spef
 check-clock-tree:
 	CHECK_ODB=$(OWN_ODB) CHECK_SPEF=$(OWN_SPEF) $(OPENROAD) scripts/clock_tree_check.tcl
 
+# Spare groups against the spares stage's database: complete, unmoved, tied,
+# outputs open, and within reach of every placed cell
+SPARES_ODB ?= $(BUILD)/2_4_spares.odb
+check-spares:
+	CHECK_ODB=$(OWN_ODB) SPARES_ODB=$(SPARES_ODB) $(OPENROAD) scripts/spare_check.tcl
+
 # FAULT CASES
 # Every own check must reject its bad input from tests/cases/, and by its figure.
 OWN_FAULTS := check-four-state-fault check-slvt-fault check-gated-fault check-scan-chains-fault check-scan-shift-fault \
-  check-clock-tree-fault
+  check-clock-tree-fault check-spares-fault
 .PHONY: $(OWN_FAULTS)
 
 check-four-state-fault:
@@ -248,6 +254,14 @@ check-clock-tree-fault:
 	! CHECK_ODB=$(BUILD)/fault_clock_pin.odb $(OPENROAD) scripts/clock_tree_check.tcl >> $(BUILD)/logs/clock_tree_fault.log 2>&1
 	grep -q "^clock_skew_ps [0-9.]* limit 100 FAIL" $(BUILD)/logs/clock_tree_fault.log
 	@echo "check-clock-tree-fault: the flop behind eight extra buffers was rejected"
+
+check-spares-fault:
+	@mkdir -p $(BUILD)/logs
+	FAULT_IN=$(OWN_ODB) FAULT_OUT=$(BUILD)/fault_spare_input.odb $(OPENROAD) tests/cases/spare_input_floating.tcl > $(BUILD)/logs/spares_fault.log 2>&1
+	! CHECK_ODB=$(BUILD)/fault_spare_input.odb SPARES_ODB=$(SPARES_ODB) $(OPENROAD) scripts/spare_check.tcl >> $(BUILD)/logs/spares_fault.log 2>&1
+	grep -q "^spare_check: spare_[0-9]*_nand_0/A floating" $(BUILD)/logs/spares_fault.log
+	grep -q "^spare_inputs_untied 1 limit 0 FAIL" $(BUILD)/logs/spares_fault.log
+	@echo "check-spares-fault: the spare NAND2 with a floating input was rejected"
 OWN_CHECKS += $(OWN_FAULTS)
 
 # POWER RATIOS

@@ -260,7 +260,7 @@ pytest.
 | `python3 scripts/timing_classes.py FILE` | splits a sign-off timing table's setup endpoints by path class |
 | `DEPTH_ODB=build/bse/4_cts.odb DEPTH_OUT=FILE THREADS=4 openroad -exit -no_init scripts/clock_tree_depth.tcl` | splits each register's clock arrival at SS into the tree builder's delay buffers, gate skew and the branch's own depth (needs `PLATFORM_DIR` and `BUILD_DIR` as the Makefile exports them) |
 | `bash tb/run.sh` | the ten testbench runs on the RTL |
-| `make check-slvt check-gated check-scan-chains check-scan-shift check-four-state check-clock-tree power-ratio` | the project's own checks (each has a `-fault` target that must see it fail) |
+| `make check-slvt check-gated check-scan-chains check-scan-shift check-four-state check-clock-tree check-spares power-ratio` | the project's own checks (each has a `-fault` target that must see it fail); `check-spares` holds the spare groups to the spares stage's database (`SPARES_ODB`, by default `build/bse/2_4_spares.odb`) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 ## Layout of the repository
