@@ -351,17 +351,22 @@ foreach net [$block getNets] {
 judge [expr {$above == 0}] "no supply wire above $target_top_layer"
 
 # SCAN
+# Spare flops (instance names spare_*) have every input tied and stay off the
+# chains, so they are counted apart.
 set plain 0
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match SDFH* $name]} {
+  if {[string match SDFH* $name] && [string match spare_* [$inst getName]]} {
+    dict set spare_flops $inst 0
+  } elseif {[string match SDFH* $name]} {
     lappend scan_flops $inst
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} {
     incr plain
   }
 }
-judge [expr {$plain == 0 && [llength $scan_flops] > 0}] "[llength $scan_flops] scan flops, $plain flops without scan"
+judge [expr {$plain == 0 && [llength $scan_flops] > 0}] "[llength $scan_flops] scan flops, $plain flops without scan, [dict size $spare_flops] spare flops apart"
 
 # Each scan enable must come from the scan_en port, through buffers only
 proc source_port {net} {
@@ -458,6 +463,9 @@ if {!$stitched} {
       if {$next eq ""} {
         break
       }
+      if {[dict exists $spare_flops $next]} {
+        dict incr spare_flops $next
+      }
       incr length
       set net [[$next findITerm QN] getNet]
     }
@@ -472,7 +480,15 @@ if {!$stitched} {
     lappend lengths $length
     incr visited $length
   }
-  judge [expr {$visited == [llength $scan_flops]}] "chains hold $visited of [llength $scan_flops] scan flops"
+  set spares_on 0
+  dict for {flop visits} $spare_flops {
+    if {$visits > 0} {
+      puts "  spare flop [$flop getName] on a chain"
+      incr spares_on
+    }
+  }
+  judge [expr {$spares_on == 0}] "no spare flop on a chain ($spares_on found, [dict size $spare_flops] spare flops)"
+  judge [expr {$visited - $spares_on == [llength $scan_flops]}] "chains hold [expr {$visited - $spares_on}] of [llength $scan_flops] scan flops"
   judge [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 0.1 * [tcl::mathfunc::max {*}$lengths]}] "chain lengths [join $lengths {, }] within 10%"
 }
 

@@ -4,10 +4,17 @@ set block [ord::get_db_block]
 set target_chains 8
 set spread_limit 8                      ;# flops between the longest and the shortest chain
 
+# Spare flops (instance names spare_*) stay off the chains until an ECO
+# uses one, so they are counted apart and one found on a chain fails.
 set flops {}
+set spares {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set flops [$inst getName] 0
+    if {[string match spare_* [$inst getName]]} {
+      dict set spares [$inst getName] 0
+    } else {
+      dict set flops [$inst getName] 0
+    }
   }
 }
 
@@ -80,11 +87,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     set name [$target getName]
-    if {[dict get $flops $name] > 0} {
+    if {[dict exists $spares $name]} {
+      lappend failures "spare flop $name on chain $chain"
+      set visits [dict get $spares $name]
+      dict incr spares $name
+    } else {
+      set visits [dict get $flops $name]
+      dict incr flops $name
+    }
+    if {$visits > 0} {
       set end "a second visit of $name"
       break
     }
-    dict incr flops $name
     incr length
     incr inversions
     set net [[$target findITerm QN] getNet]
@@ -114,6 +128,11 @@ dict for {name visits} $flops {
 if {$missing > 0} {
   lappend failures "$missing flops on no chain"
 }
+set spares_off [dict keys [dict filter $spares value 0]]
+set spares_on [expr {[dict size $spares] - [llength $spares_off]}]
+if {[llength $spares_off] > 0} {
+  puts "scan_chain: [llength $spares_off] spare flops on no chain, as expected ([join [lrange $spares_off 0 3] {, }][expr {[llength $spares_off] > 4 ? { and others} : {}}])"
+}
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 if {$spread > $spread_limit} {
   lappend failures "chain lengths differ by $spread flops"
@@ -128,7 +147,7 @@ foreach failure $failures {
   puts "scan_chain: $failure"
 }
 set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
-puts "scan_chains [llength $lengths] flops [expr {[dict size $flops] - $missing}] of [dict size $flops] lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] spread $spread limit $spread_limit $verdict"
+puts "scan_chains [llength $lengths] flops [expr {[dict size $flops] - $missing}] of [dict size $flops] lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] spread $spread limit $spread_limit $verdict (design flops only, [dict size $spares] spare flops apart, $spares_on of them on a chain)"
 if {$verdict ne "PASS"} {
   exit 1
 }
