@@ -161,6 +161,15 @@ bank-gates-image: $(BUILD)/6_final.gds
 	$(call stage,bank_gates_image,$(PYTHON_EXE) flow/route_images.py routed $(BUILD)/6_final.gds $(BUILD)/bank_gates.png $(BUILD)/bank_gates.marks)
 .PHONY: bank-gates-image
 
+# The routed picture with the spare groups marked
+$(BUILD)/spares_image.sha256: $(BUILD)/6_final.gds FORCE
+	$(call stamp,$< $(BUILD)/6_final.odb flow/spare_marks.tcl flow/route_images.py)
+$(BUILD)/spares.png: $(BUILD)/spares_image.sha256
+	$(call stage,spare_marks,MARKS_ODB=$(BUILD)/6_final.odb MARKS_OUT=$(BUILD)/spares.marks $(OPENROAD) flow/spare_marks.tcl)
+	$(call stage,spares_image,$(PYTHON_EXE) flow/route_images.py routed $(BUILD)/6_final.gds $@ $(BUILD)/spares.marks)
+spares-image: $(BUILD)/spares.png
+.PHONY: spares-image
+
 # SIGN-OFF
 # Every check of the signoff command on the final layout, then the
 # project's own checks, each a make target. Both run even when the first fails.
@@ -306,7 +315,7 @@ OWN_CHECKS += power-groups power-groups-fault
 # A release run records its figures in runs/signoff.csv: make signoff RECORD=1
 SIGNOFF_THREADS := 8
 SIGNOFF_RECORD := $(if $(RECORD),--record)
-signoff: $(BUILD)/6_final.gds $(BUILD)/route.png $(BUILD)/congestion.png
+signoff: $(BUILD)/6_final.gds $(BUILD)/route.png $(BUILD)/congestion.png $(BUILD)/spares.png
 	@status=0; \
 	signoff run signoff/bse.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \

@@ -254,6 +254,7 @@ pytest.
 | `scripts/drc_seeds.sh FIRST LAST [PARALLEL] [JOBS]` | sign-off's drc on the final GDS with more seeds, each in its own folder, then the table of windows drawn (`scripts/drc_windows.py`) |
 | `make power-groups` | splits sign-off's power folder by group (macro clock pins, assumed macro power, clock tree, flop clock pins, other cells, leakage) and by the stage that made each cell, into `build/bse/reports/power_groups.txt` (`power-groups-fault` must see a truncated table rejected) |
 | `make bank-gates-image` | the routed picture with the 16 bank clock gates marked, `build/bse/bank_gates.png` |
+| `make spares-image` | the routed picture with the spare groups marked, `build/bse/spares.png` (drawn by `make signoff`) |
 | `make views` | the hand-off views from the final database (abstract LEF, Liberty and SPEF for each corner, a standalone SDC for each mode, netlist, GDS) in `build/bse/views` |
 | `make views-readback` | reads every view back in OpenROAD and KLayout and writes `build/bse/views/readback.txt` (`views-readback-fault` must see it fail) |
 | `make bench-latency` | the testbench runs with the root latency and read data checkers bound in (`bench-latency-fault` must see all four mutants fail) |
