@@ -56,14 +56,23 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 
 # CLOCK ARRIVALS
 # Skew is the spread of the flops' clock arrivals; insertion delay is the
-# latest arrival at any register or macro clock pin.
+# latest arrival at any register or macro clock pin. Spare flops (instance
+# names spare_*) have their clock pin tied low and are no sinks, so they are
+# skipped by name and counted. Any other register without an arrival fails.
 sta::worst_slack_cmd max
 set flop_times {}
 set all_times {}
 set latest ""
+set spares 0
+set unclocked {}
 foreach pin [sta::all_registers -clock_pins] {
+  if {[string match spare_* [sta::get_full_name $pin]]} {
+    incr spares
+    continue
+  }
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $times clk]} {
+    lappend unclocked [sta::get_full_name $pin]
     continue
   }
   set time [expr {1e12 * [lindex [dict values [dict get $times clk]] 0]}]
@@ -84,13 +93,21 @@ set flop_times [lsort -real $flop_times]
 set skew [expr {[lindex $flop_times end] - [lindex $flop_times 0]}]
 set mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
 set verdict [expr {$skew <= $skew_limit_ps ? "PASS" : "FAIL"}]
-puts [format "clock_skew_ps %.1f limit %g %s (%d flops from %.1f to %.1f ps, mean %.1f ps at SS, %s parasitics)" \
-  $skew $skew_limit_ps $verdict [llength $flop_times] [lindex $flop_times 0] [lindex $flop_times end] $mean $parasitics]
+puts [format "clock_skew_ps %.1f limit %g %s (%d flops from %.1f to %.1f ps, mean %.1f ps at SS, %s parasitics, %d spare flops skipped)" \
+  $skew $skew_limit_ps $verdict [llength $flop_times] [lindex $flop_times 0] [lindex $flop_times end] $mean $parasitics $spares]
 if {$verdict ne "PASS"} {
   set failed 1
 }
 set verdict [expr {$latest <= $insertion_limit_ps ? "PASS" : "FAIL"}]
 puts [format "insertion_delay_ps %.1f limit %g %s (latest at %s)" $latest $insertion_limit_ps $verdict $latest_pin]
+if {$verdict ne "PASS"} {
+  set failed 1
+}
+foreach pin [lrange $unclocked 0 9] {
+  puts "clock_tree_check: $pin has no arrival of clk"
+}
+set verdict [expr {[llength $unclocked] == 0 ? "PASS" : "FAIL"}]
+puts "clock_unclocked_registers [llength $unclocked] limit 0 $verdict ($spares spare flops skipped by name)"
 if {$verdict ne "PASS"} {
   set failed 1
 }

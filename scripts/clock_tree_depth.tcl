@@ -10,7 +10,8 @@
 # the branch's own depth. It writes one row a pin to DEPTH_OUT (arrival,
 # own depth, delay-buffer delay, gate-skew delay, delay buffers, clock gates,
 # cells, pin) and prints a summary with the groups whose own depth is
-# deepest. A pin without an arrival or a path to the port stops the report.
+# deepest. A pin without an arrival or a path to the port stops the report;
+# spare flops are left out and counted.
 source flow/platform.tcl
 source flow/corners.tcl
 source flow/settings/synth.tcl
@@ -46,9 +47,16 @@ proc arrival {pin_name} {
   return $cached($pin_name)
 }
 
+# Spare flops (instance names spare_*) have their clock pin tied low and are
+# no sinks, so they are skipped by name and counted.
 set rows {}
+set spares 0
 foreach spin [sta::all_registers -clock_pins] {
   set name [sta::get_full_name $spin]
+  if {[string match spare_* $name]} {
+    incr spares
+    continue
+  }
   set time [slow_arrival $name]
   set inst [sta::sta_to_db_inst [$spin instance]]
   set iterm [$inst findITerm [$spin port_name]]
@@ -120,7 +128,7 @@ foreach row $flops {
     incr delayed
   }
 }
-puts [format "clock_tree_depth: %d of %d flops behind delay buffers" $delayed $count]
+puts [format "clock_tree_depth: %d of %d flops behind delay buffers, %d spare flops skipped" $delayed $count $spares]
 
 # Groups: a register's name without its bit index
 set groups [dict create]
