@@ -255,13 +255,14 @@ pytest.
 | `make power-groups` | splits sign-off's power folder by group (macro clock pins, assumed macro power, clock tree, flop clock pins, other cells, leakage) and by the stage that made each cell, into `build/bse/reports/power_groups.txt` (`power-groups-fault` must see a truncated table rejected) |
 | `make hold-classes` | counts hold repair's cells by the class of path they delay (scan chain links, each unit, ports, clock-gate enables, shared), with area and leakage at TT, into `build/bse/reports/hold_classes.txt`; `OWN_ODB` picks the database |
 | `make bank-gates-image` | the routed picture with the 16 bank clock gates marked, `build/bse/bank_gates.png` |
+| `make spares-image` | the routed picture with the spare groups marked, `build/bse/spares.png` (drawn by `make signoff`) |
 | `make views` | the hand-off views from the final database (abstract LEF, Liberty and SPEF for each corner, a standalone SDC for each mode, netlist, GDS) in `build/bse/views` |
 | `make views-readback` | reads every view back in OpenROAD and KLayout and writes `build/bse/views/readback.txt` (`views-readback-fault` must see it fail) |
 | `make bench-latency` | the testbench runs with the root latency and read data checkers bound in (`bench-latency-fault` must see all four mutants fail) |
 | `python3 scripts/timing_classes.py FILE` | splits a sign-off timing table's setup endpoints by path class |
 | `DEPTH_ODB=build/bse/4_cts.odb DEPTH_OUT=FILE THREADS=4 openroad -exit -no_init scripts/clock_tree_depth.tcl` | splits each register's clock arrival at SS into the tree builder's delay buffers, gate skew and the branch's own depth (needs `PLATFORM_DIR` and `BUILD_DIR` as the Makefile exports them) |
 | `bash tb/run.sh` | the ten testbench runs on the RTL |
-| `make check-slvt check-gated check-scan-chains check-scan-shift check-four-state check-clock-tree power-ratio` | the project's own checks (each has a `-fault` target that must see it fail) |
+| `make check-slvt check-gated check-scan-chains check-scan-shift check-four-state check-clock-tree check-spares power-ratio` | the project's own checks (each has a `-fault` target that must see it fail); `check-spares` holds the spare groups to the spares stage's database (`SPARES_ODB`, by default `build/bse/2_4_spares.odb`) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 ## Layout of the repository
