@@ -9,7 +9,8 @@ one. DR-1 to DR-12 come from the first review. The revised plan was reviewed
 again in the same way, which gave SR-1 to SR-3. The plan of ECO 1 (64-byte
 result bursts) was reviewed in the same way, which gave ER-1 to ER-5, and so
 was the plan of release 1.2 (power recovery), which gave PR-1, PR-2 and the
-lesser points below them. Bench runs are named by their ``+test`` argument.
+lesser points below them. The plan of releases 1.3 and 1.4 (spare cells and
+the metal-only ECO 2) gave SC-1 to SC-5 and the lesser points below them. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +248,73 @@ lesser points below them. Bench runs are named by their ``+test`` argument.
        ``make power-groups`` on r13.
      - the read_gate_late mutant of ``make bench-latency-fault``;
        ``runs/r13_power.rst`` (13.18 mW of clock pins, 1.03 mW of leakage)
+   * - SC-1
+     - An OPEN with k = 0 and mask 0x03 in IDLE, with only the k registers,
+       the header gate enable, the packet state and the error flag patched:
+       the term count is not loaded, so the first payload word ends the
+       packet with no slot loaded, the query scores with the previous
+       query's idf and bounds, and the second payload word raises the
+       error flag. The OPEN accept loads about 300 endpoints, whose cones
+       the spares cannot hold.
+     - high
+     - ECO 2 is the smallest edit of 1.3's netlist: the pin that carries
+       the k zero detect into the OPEN legality moves to a tie net, so every
+       reader of the OPEN accept follows, and only a buffer and nine OR2
+       into the k registers go on spares. Equivalence with the patched
+       synthesis proves it.
+     - ``+test=k_zero`` of the patched bench (a k = 0 query after one with
+       other idf and bounds returns 511 entries scored with its own); the
+       patched bench fails on 1.3's RTL (``make eco2-test-fault``);
+       sign-off's equiv at ``bse_eco2``
+   * - SC-2
+     - Rerouting a changed net in full moves its M5 and M6 shapes: the k
+       registers' D nets also feed the slot registers, and three of them
+       had M5 shapes in r16.
+     - high
+     - A changed net keeps its wiring, loses only the stub to the pin it no
+       longer drives, and gains new branches on M1 to M4; the ECO lists
+       every touched net with a shape on M5 to M7 before routing.
+     - sign-off's frozen check at ``bse_eco2`` with M5 to M7 and their vias
+       held
+   * - SC-3
+     - Spares inserted after global placement displace their neighbours,
+       and the tree, hold and timing repair run again on a new placement.
+       At r16's unit figures the 0.08 mW left under the 24.9 mW target is
+       about 17 tree BUFx8 or 950 hold cells.
+     - high
+     - Spare groups are fixed at the floorplan, before global placement,
+       and standard-cell power at full load is read at the tree stage on
+       placement parasitics; a run above 24.2 mW stops before routing.
+     - ``make cts-power`` in the flow (24.11 mW in run r17)
+   * - SC-4
+     - A spare DFFHQNx1 has no scan input, so a used one sits outside every
+       chain, which the floorplan check rejects, and a clock pin tied to a
+       leaf net gives a kept tree a new sink.
+     - high
+     - The spare flops are SDFHx1, the design's scan type; a used one takes
+       a chain slot and a leaf net, and that ECO's frozen table lists it.
+     - ``make check-spares`` (types and ties) and ``make check-scan-chains``
+       (spare flops counted apart, none on a chain)
+   * - SC-5
+     - The zero detect drives nine OR2 inputs over at least five groups.
+       From a NOR2xp33 that is about 386 ps of rise transition at SS against
+       the 320 ps limit.
+     - high
+     - Spares are chosen with their loads in view: the zero detect is
+       buffered by a group's BUFx4, and the ECO's nets are checked for
+       slew, setup at SS and hold at FF before routing.
+     - the ECO's pre-route check; sign-off's electrical and slack at
+       ``bse_eco2``
+   * - SC-L
+     - Lesser points: a group is about 6.5 x 0.27 um, so 63 groups take
+       about 120 um2; each heap channel needs a group or the 15 um distance
+       fails there; dont_touch on the flops stays unless the tree builder
+       stops on them; each group needs a hold buffer; synthesis may recode
+       the command unit's packet state.
+     - low
+     - The group of 19 cells is 7.398 um long and 72 groups take 142 um2;
+       the spares stage puts a group in each channel; the flops stay
+       dont_touch with their clocks tied (the builder does not see them);
+       each group has an HB2xp67; the edit is made on 1.3's netlist, not by
+       pairing registers.
+     - ``make check-spares`` (distance, types) on run r17

@@ -434,6 +434,72 @@ then has 40% of the period outside the block, counted like the functional
 budgets (see Port timing). In functional mode ``scan_en`` is held at 0 and
 ``scan_in`` is ignored.
 
+Spare cells
+===========
+
+From release 1.3 the block carries 72 spare groups for changes in the metal
+layers. Each group is one row of 19 LVT cells, 7.398 um long, with a
+TIELOx1 and a TIEHIx1 that hold every spare input. Outputs are open.
+
+.. list-table:: Spare group ``spare_NN``
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Inputs on
+   * - ``spare_NN_inv_0``, ``_1``
+     - INVx2
+     - ``spare_NN_low``
+   * - ``spare_NN_buf_0``
+     - BUFx4
+     - ``spare_NN_low``
+   * - ``spare_NN_hold_0``
+     - HB2xp67
+     - ``spare_NN_low``
+   * - ``spare_NN_nand_0``, ``_1``
+     - NAND2xp5
+     - ``spare_NN_high``
+   * - ``spare_NN_nor_0``, ``_1``
+     - NOR2xp33
+     - ``spare_NN_low``
+   * - ``spare_NN_and_0``, ``_1``
+     - AND2x2
+     - ``spare_NN_high``
+   * - ``spare_NN_or_0``, ``_1``
+     - OR2x2
+     - ``spare_NN_low``
+   * - ``spare_NN_aoi_0``
+     - AOI22xp5
+     - ``spare_NN_high``
+   * - ``spare_NN_oai_0``
+     - OAI22xp5
+     - ``spare_NN_high``
+   * - ``spare_NN_xor_0``
+     - XOR2xp5
+     - ``spare_NN_low``
+   * - ``spare_NN_flop_0``, ``_1``
+     - SDFHx1
+     - ``spare_NN_low`` (CLK, D, SE and SI)
+   * - ``spare_NN_low_0``, ``spare_NN_high_0``
+     - TIELOx1, TIEHIx1
+     - drive ``spare_NN_low`` and ``spare_NN_high``
+
+Groups 00 to 63 stand on a 15 um grid over the core, moved to the nearest
+free row span, with none over a macro. Each heap level's channel between its
+banks holds one or two of them. Groups 64 to 71 stand over the command
+decoder and the result packer, behind the east pins. No point of any row is
+farther than 13.2 um (x plus y) from a group. The cells are FIRM and
+dont_touch, so they stay where the floorplan put them.
+
+An ECO uses a gate by taking its inputs off the tie net and wiring them and
+its output in M1 to M4. A gate that is no longer needed stays in place with
+its output unread. A spare flop's clock pin is tied low, so it is no sink of
+the tree and not in any chain. An ECO that uses one connects its clock pin
+to the nearest leaf net of the tree, and its SI and QN into the nearest
+chain between two flops, which lengthens that chain by one flop and turns
+its inversion parity. The ECO's frozen table lists that flop, and the
+chip's test program must take the new chain length.
+
 Hand-off views
 ==============
 
