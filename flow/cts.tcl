@@ -765,8 +765,24 @@ puts "cts: [dict size $port_registers] port registers"
 
 proc skew_gates {label threshold} {
   global block delay_master gate_stages gate_skew_limit_ps gate_skew_latest_ps write_delay_step_ps
-  global port_registers register_mean gate_port_skew_ps
+  global port_registers register_mean gate_port_skew_ps gate_skew_spread_ps macro_masters
   set limit_stages [expr {int(floor($gate_skew_limit_ps / $write_delay_step_ps))}]
+  sta::worst_slack_cmd max
+  set earliest ""
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $macro_masters} {
+      continue
+    }
+    set time [slow_arrival [sta::get_full_name $pin]]
+    if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+      set earliest $time
+    }
+  }
+  if {$earliest eq ""} {
+    error "cts: $label: no register has a clock arrival"
+  }
+  set latest_allowed [expr {min($gate_skew_latest_ps, $earliest + $gate_skew_spread_ps)}]
+  puts [format "cts: %s: earliest register %.1f ps at SS, no delayed register later than %.1f ps" $label $earliest $latest_allowed]
   set shifts {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -788,7 +804,7 @@ proc skew_gates {label threshold} {
     set done [expr {[dict exists $gate_stages [$inst getName]] ? [dict get $gate_stages [$inst getName]] : 0}]
     set stages [expr {min($limit_stages - $done, int(floor(0.5 * ($out - $into) / $write_delay_step_ps)))}]
     # No register is delayed past the latest arrival that the plan's skew
-    # and insertion budgets leave
+    # and insertion budgets leave, counted from the earliest register too
     set latest 0.0
     foreach name $registers {
       set time [slow_arrival $name/CLK]
@@ -797,7 +813,7 @@ proc skew_gates {label threshold} {
       }
       set latest [expr {max($latest, $time)}]
     }
-    set stages [expr {min($stages, int(floor(($gate_skew_latest_ps - $latest) / $write_delay_step_ps)))}]
+    set stages [expr {min($stages, int(floor(($latest_allowed - $latest) / $write_delay_step_ps)))}]
     # and no port register past the registers' mean by more than the port
     # skew budget leaves (a scan chain end in r11)
     foreach name $registers {

@@ -41,6 +41,8 @@ set gate_skew_latest_ps 495             ;# no delayed register later than this a
                                          ;# r09's final extraction read the flops 30 to 36 ps earlier, which
                                          ;# leaves the plan's 500 ps insertion and, from an earliest flop of
                                          ;# about 410 ps, its 100 ps skew
+set gate_skew_spread_ps 88              ;# nor later than the earliest register by more: r16's skew read
+                                         ;# 86.9 ps here and 96.2 ps at sign-off, against the plan's 100 ps
 set late_gate_skew_threshold_ps 15     ;# the third round's: the global route stage's setup margin
 set gate_port_skew_ps 30                ;# no port register behind a delayed gate later than the registers' mean
                                          ;# by more at SS (sign-off's port skew limit is 46.9 ps)
