@@ -118,6 +118,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# At most 1% of the block's signal nets, counted in release 1.3's database
+# At most 1% of the block's signal nets: global route routed 62,561 in run
+# r17, the first run with the spare groups
 [[goal]]
 figure = "nets_rerouted"
+max = 625
