@@ -244,3 +244,35 @@ area without taps and macros.
      - 0 from the router's check and at sign-off
      - 8,583
      - `r16 <r16_release.rst>`_
+   * - x1
+     - 11395dc's flow before its commit (spare clock pins left open)
+     - tree stage (the first run of the spares stage; stopped there)
+     - +0.6 at the tree stage
+     - 0 at the tree stage
+     - +19.5 at FF at the tree stage
+     - not routed
+     - not routed
+     - not read
+     - `r17 <r17_spares.rst>`_
+   * - r17
+     - aca9fd3
+     - ``make signoff`` from a clean checkout (SIGNOFF PASS at ``bse``;
+       the own clock skew check failed at 116.9 ps, and the checkout's
+       own checks did not yet count spare flops apart)
+     - +5.3
+     - 0
+     - +17.8 at SS, +6.1 at FF
+     - 0 at global route
+     - 0 from the router's check and at sign-off
+     - 8,747
+     - `r17 <r17_spares.rst>`_
+   * - x2
+     - e903b70 (tree stage only, on x1's placement)
+     - tree stage
+     - +1.1 at the tree stage
+     - 0 at the tree stage
+     - +19.3 at FF at the tree stage
+     - not routed
+     - not routed
+     - not read
+     - `r17 <r17_spares.rst>`_
