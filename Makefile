@@ -438,3 +438,7 @@ views-readback-fault:
 	grep -q "^views_readback FAIL (func: .*not found" $(BUILD)/logs/views_readback_fault.log
 	@echo "views-readback-fault: the SDC with an unknown port was rejected"
 .PHONY: views views-readback views-readback-fault
+
+# ECO 2 (RELEASE 1.4)
+# The layout stages on release 1.3's routed database
+include eco/eco2.mk

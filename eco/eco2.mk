@@ -1,0 +1,28 @@
+# START DATABASE
+# Release 1.3's, unless ECO2_START names another. The patched synthesis, the
+# reference for sign-off's equivalence, comes from eco/eco2_src.mk.
+ECO2 := build/eco2
+ECO2_START ?= $(BUILD)/6_final.odb
+ECO2_ENV := ECO_DIR=$(ECO2) START_ODB=$(ECO2_START)
+
+# STAGES
+# Each stage reruns when the content of its inputs changes, as in the main flow.
+define eco2_stamp
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	@sha256sum $(1) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+define eco2_stage
+	@echo "== eco2 $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(ECO2)/logs/$(1).log 2>&1 || { tail -30 $(ECO2)/logs/$(1).log; echo "== eco2 $(1) failed"; exit 1; }; \
+	echo "== eco2 $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(ECO2)/logs/times.txt
+endef
+
+# NETLIST EDIT
+$(ECO2)/netlist.sha256: $(ECO2_START) FORCE
+	$(call eco2_stamp,$< eco/eco2_netlist.tcl $(PLATFORM))
+$(ECO2)/eco2_1_netlist.odb: $(ECO2)/netlist.sha256
+	$(call eco2_stage,netlist,$(ECO2_ENV) $(OPENROAD) eco/eco2_netlist.tcl)
+	@grep "^eco2 netlist:" $(ECO2)/logs/netlist.log
