@@ -26,3 +26,22 @@ $(ECO2)/netlist.sha256: $(ECO2_START) FORCE
 $(ECO2)/eco2_1_netlist.odb: $(ECO2)/netlist.sha256
 	$(call eco2_stage,netlist,$(ECO2_ENV) $(OPENROAD) eco/eco2_netlist.tcl)
 	@grep "^eco2 netlist:" $(ECO2)/logs/netlist.log
+
+# CHECK BEFORE ROUTING
+# The changed nets with wiring on the held masks, then slew and timing on the
+# ECO's nets, estimated from placement, with the start database's extracted
+# parasitics on every other net.
+ECO2_START_SPEF ?= $(ECO2_START:.odb=.spef)
+# The hand-off margin of setup and hold
+ECO2_MARGIN_PS := 5
+ECO2_ENV += START_SPEF=$(ECO2_START_SPEF) ECO_MARGIN_PS=$(ECO2_MARGIN_PS)
+$(ECO2)/check.sha256: $(ECO2)/eco2_1_netlist.odb $(ECO2_START_SPEF) FORCE
+	$(call eco2_stamp,$(filter-out FORCE,$^) eco/eco2_check.tcl eco/eco2_spef.py eco/eco2_masks.py flow/corners.tcl $(PLATFORM) $(SDC))
+$(ECO2)/reports/check.txt: $(ECO2)/check.sha256
+	$(call eco2_stage,masks,$(ECO2_ENV) openroad -python -exit eco/eco2_masks.py)
+	@grep "^eco2 masks:" $(ECO2)/logs/masks.log
+	@cat $(ECO2)/reports/masks.txt
+	$(call eco2_stage,check,$(ECO2_ENV) $(OPENROAD) eco/eco2_check.tcl)
+	@grep "^eco2 check:\|^setup\|^hold" $(ECO2)/logs/check.log
+eco2-check: $(ECO2)/reports/check.txt
+.PHONY: eco2-check
