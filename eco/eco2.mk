@@ -45,3 +45,28 @@ $(ECO2)/reports/check.txt: $(ECO2)/check.sha256
 	@grep "^eco2 check:\|^setup\|^hold" $(ECO2)/logs/check.log
 eco2-check: $(ECO2)/reports/check.txt
 .PHONY: eco2-check
+
+# ROUTING
+# A round that leaves markers on the ECO's nets hands them to the next as
+# obstructions. The router's passes from the fifth on take large tiles,
+# which among the held shapes cost minutes and tens of GB each, so it stops
+# after four and the next round takes what is left.
+ECO2_ROUTE_ROUNDS := 4
+ECO2_DROUTE_ITERATIONS := 4
+ECO2_ENV += ECO_DROUTE_ITERATIONS=$(ECO2_DROUTE_ITERATIONS)
+$(ECO2)/route.sha256: $(ECO2)/eco2_1_netlist.odb $(ECO2)/reports/check.txt FORCE
+	$(call eco2_stamp,$< $(ECO2_START) eco/eco2_route.py eco/eco2_route_check.tcl eco/eco2.mk $(PLATFORM) flow/settings/route.tcl)
+$(ECO2)/eco2_2_route.odb: $(ECO2)/route.sha256
+	@rm -f $(ECO2)/route_obstructions.txt
+	@for round in $$(seq $(ECO2_ROUTE_ROUNDS)); do \
+	  echo "== eco2 route, round $$round"; \
+	  $(ECO2_ENV) openroad -python -exit eco/eco2_route.py > $(ECO2)/logs/route_$$round.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    $(ECO2_ENV) $(OPENROAD) eco/eco2_route_check.tcl > $(ECO2)/logs/route_check_$$round.log 2>&1; status=$$?; \
+	    grep "^eco2 route check:" $(ECO2)/logs/route_check_$$round.log; \
+	  fi; \
+	  cp $(ECO2)/reports/route.txt $(ECO2)/reports/route_$$round.txt; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	cat $(ECO2)/reports/route.txt; \
+	[ $$status -eq 0 ] || { tail -30 $(ECO2)/logs/route_$$round.log; echo "== eco2 route failed"; rm -f $@; exit 1; }
