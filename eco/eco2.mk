@@ -70,3 +70,44 @@ $(ECO2)/eco2_2_route.odb: $(ECO2)/route.sha256
 	done; \
 	cat $(ECO2)/reports/route.txt; \
 	[ $$status -eq 0 ] || { tail -30 $(ECO2)/logs/route_$$round.log; echo "== eco2 route failed"; rm -f $@; exit 1; }
+
+# FINAL VIEWS
+# Fill, the final database, extraction and the GDS, by the released scripts.
+# The start database's fill stays, so the fill step finds no gap.
+$(ECO2)/final.sha256: $(ECO2)/eco2_2_route.odb FORCE
+	$(call eco2_stamp,$< flow/final.tcl $(ROUTE_SETTINGS))
+$(ECO2)/6_final.odb: $(ECO2)/final.sha256
+	cp $(ECO2)/eco2_2_route.odb $(ECO2)/5_3_eco.odb
+	$(call eco2_stage,final,BUILD_DIR=$(ECO2) $(OPENROAD) flow/final.tcl)
+	@grep "^final:" $(ECO2)/logs/final.log
+
+$(ECO2)/gds.sha256: $(ECO2)/6_final.odb FORCE
+	$(call eco2_stamp,$< $(ECO2)/6_final.def flow/stream_gds.py)
+$(ECO2)/6_final.gds: $(ECO2)/gds.sha256
+	$(call eco2_stage,gds,$(PYTHON_EXE) flow/stream_gds.py $(ECO2)/6_final.def $@ $(DESIGN))
+
+# The routed layout with the ECO's cells marked: the spares used, the OPEN
+# legality gate and the nine k registers
+$(ECO2)/image.sha256: $(ECO2)/6_final.gds FORCE
+	$(call eco2_stamp,$< $(ECO2)/6_final.odb eco/eco2_marks.tcl flow/route_images.py)
+$(ECO2)/eco2_layout.png: $(ECO2)/image.sha256
+	$(call eco2_stage,marks,MARKS_ODB=$(ECO2)/6_final.odb MARKS_OUT=$(ECO2)/eco2_layout.marks $(OPENROAD) eco/eco2_marks.tcl)
+	$(call eco2_stage,image,$(PYTHON_EXE) flow/route_images.py routed $(ECO2)/6_final.gds $@ $(ECO2)/eco2_layout.marks)
+
+eco2: $(ECO2)/6_final.gds $(ECO2)/eco2_layout.png
+.PHONY: eco2
+
+# SIGN-OFF
+# Sign-off at level bse_eco2 against the patched synthesis, then the own
+# checks on the ECO's database, with the four-state check and the power
+# ratios from the patched copy.
+ECO2_OWN_CHECKS := check-slvt check-gated check-scan-chains check-scan-shift check-clock-tree \
+  check-slvt-fault check-gated-fault check-scan-chains-fault check-scan-shift-fault check-clock-tree-fault
+eco2-signoff: eco2 $(ECO2)/1_synth.v
+	@status=0; \
+	signoff run signoff/bse_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
+	for check in $(ECO2_OWN_CHECKS); do $(MAKE) --no-print-directory $$check BUILD=$(ECO2) || status=1; done; \
+	FOUR_STATE_BUILD=$(CURDIR)/$(ECO2)/four_state bash $(ECO2)/src/scripts/four_state_sim.sh || status=1; \
+	bash $(ECO2)/src/scripts/power_ratio.sh $(CURDIR)/$(ECO2)/6_final.v $(CURDIR)/$(ECO2)/6_final.spef || status=1; \
+	exit $$status
+.PHONY: eco2-signoff
