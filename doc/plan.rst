@@ -1284,6 +1284,115 @@ buffers came to 5.82 mW (939 BUFx8, 207 BUFx12), and the third round
 delayed the P gate by two BUFx2, which took ``p_len`` to +28.3 ps.
 
 
+ECO 2: k = 0 opens the whole heap
+=================================
+
+Release 1.4 accepts an OPEN whose k field is 0 and opens the query with
+k = 511, where release 1.3 drops it as an error. The change is made in metal
+only on release 1.3's routed database, with spare cells, and the masks of
+M5, M6 and M7 and of the vias up to them stay as they are. The patched RTL's
+synthesis is the reference for sign-off's equivalence at level ``bse_eco2``.
+
+Edit
+----
+
+Synthesis already forms the zero detect of ``word_field[8:0]``: ``_52373_``
+(AND4x1 of the nine inverted field bits, in part through ``_52369_`` and
+``_52372_``) drives net ``_15703_``, whose only load is input C of
+``_52374_``, the OR3x1 that gives the inverted OPEN legality (``state[1]``,
+term mask zero, k zero). Every reader of the OPEN accept (the header
+registers, the term count, the slot gates and the slot registers) lies behind
+that gate, so with input C tied low they all follow, and only the nine k
+registers need new logic. The edit is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - pin
+     - before
+     - after
+   * - ``_52374_/C``
+     - ``_15703_`` (k zero)
+     - the low tie net of the nearest spare group
+   * - spare BUFx4 ``A``
+     - its group's low tie
+     - ``_15703_``
+   * - spare BUFx4 ``Y``
+     - open
+     - ``eco2_k_zero``
+   * - spare OR2x2 ``A``, one for each bit i
+     - its group's low tie
+     - the net that drove ``k[i]_reg/D`` (``word_field[i]``)
+   * - spare OR2x2 ``B``, nine
+     - its group's low tie
+     - ``eco2_k_zero``
+   * - spare OR2x2 ``Y``, nine
+     - open
+     - ``eco2_k_next_i``
+   * - ``k[i]_reg/D``, nine
+     - ``word_field[i]``
+     - ``eco2_k_next_i``
+
+The zero detect drives nine OR inputs spread over several groups, so it goes
+through a BUFx4 rather than straight from the AND4x1. ``eco/eco2_netlist.tcl``
+first checks that the start database has this structure (the cell types, the
+nine field bits under ``_52373_``, the single load of ``_15703_``, each
+``k[i]_reg/D`` one inverter from ``word_field[i]``'s register) and stops
+with the difference otherwise. An OR2x2 is chosen for each register by the
+sum of its output's distance to the D pin and its A input's distance to the
+nearest other pin of the net that drove D, nearest pairs first. The BUFx4 is
+the one whose input is nearest the zero detect, counting the spread of the
+nine OR inputs that it drives. No cell is added, removed, moved or resized,
+and the filler cells stay.
+
+Before routing, ``eco/eco2_check.tcl`` reads the start database's extracted
+parasitics for every unchanged net and placement estimates for the ECO's
+nets, and requires no slew, capacitance or fanout miss on them and the
+hand-off margin (+5 ps) of setup at SS and hold at FF on every path through
+the edit's drivers. ``eco/eco2_masks.py`` lists each changed net with wiring
+on M5 to M7 in the start database; on release 1.2's layout the D nets of
+``k[2]``, ``k[6]`` and ``k[7]`` had M5 wires.
+
+Routing
+-------
+
+A changed net keeps its wiring. From each pin that it lost, its wiring is
+pruned back while the piece is a leaf, as far as the first branch point or
+another pin, and a segment that the branch point leaves running past its
+last contact is cut back to it. Pruning stops below M5: where a stub rises
+above M4, its M5 part and the via to it stay in place with the M4 segment
+under them. A net left with one pin loses its wiring and is routed whole, as
+are the new nets.
+
+Each pin that a net gained is joined to the kept wiring at its nearest
+segment on M2 to M4. ``eco/eco2_route.py`` routes the branches and the new
+nets in a scratch session read from DEF, in which every other net is held:
+made special, with its shapes as special wires for the global router and as
+obstructions for the detailed router. A branch is routed as a two-pin net to a
+temporary block cell whose pin is the tap: the segment with every shape of
+the net on that layer that touches it, which are left out of the held
+shapes. The scratch session routes on M2 to M4 only, so the new wiring has
+no shape on M5 to M7 and no via up to them. Its wiring is copied into the
+patched database after the kept wiring of each net, and the stage stops if a
+changed net then differs from its start on M5, M6, M7 or V4 to V7, or does
+not read back as written. The detailed router runs four passes a round.
+
+``eco/eco2_route_check.tcl`` then runs the router's checker over the new
+wiring in the patched database twice, on two gcell grids, and the antenna
+check on every rerouted net. A marker between a rerouted net and another
+becomes an obstruction in the next round, for at most four rounds. The final
+views come from the released ``flow/final.tcl`` and ``flow/stream_gds.py``,
+and ``make eco2`` also draws the routed layout with the spares used, the
+OPEN legality gate and the k registers marked.
+
+Sign-off at ``bse_eco2`` holds M5 to M7 in its frozen layers, and its goals
+count the cells added, removed, moved and resized (none) and the nets
+rerouted (at most 1% of the block's nets). The route stage's report gives the
+shapes changed on each layer and the nets rerouted, and ``route_wires.txt``
+the new wires' layers and lengths.
+
+
 Status
 ======
 
