@@ -1339,20 +1339,23 @@ through a BUFx4 rather than straight from the AND4x1. ``eco/eco2_netlist.tcl``
 first checks that the start database has this structure (the cell types, the
 nine field bits under ``_52373_``, the single load of ``_15703_``, each
 ``k[i]_reg/D`` one inverter from ``word_field[i]``'s register) and stops
-with the difference otherwise. An OR2x2 is chosen for each register by the
-sum of its output's distance to the D pin and its A input's distance to the
-nearest other pin of the net that drove D, nearest pairs first. The BUFx4 is
-the one whose input is nearest the zero detect, counting the spread of the
-nine OR inputs that it drives. No cell is added, removed, moved or resized,
-and the filler cells stay.
+with the difference otherwise. A spare's pins lie under its group's tie
+wires and its neighbours' M2, so ``eco/eco2_access.py`` counts for each pin
+the M2 tracks that cross it with no other M2 shape within 50 nm of the via
+point, and a spare is used only where every pin that the edit needs has two.
+An OR2x2 is then chosen for each register by the sum of its output's
+distance to the D pin and its A input's distance to the nearest other pin of
+the net that drove D, nearest pairs first. The BUFx4 is the one whose input
+is nearest the zero detect, counting the spread of the nine OR inputs that it
+drives. No cell is added, removed, moved or resized, and the filler cells
+stay.
 
 Before routing, ``eco/eco2_check.tcl`` reads the start database's extracted
 parasitics for every unchanged net and placement estimates for the ECO's
 nets, and requires no slew, capacitance or fanout miss on them and the
 hand-off margin (+5 ps) of setup at SS and hold at FF on every path through
 the edit's drivers. ``eco/eco2_masks.py`` lists each changed net with wiring
-on M5 to M7 in the start database; on release 1.2's layout the D nets of
-``k[2]``, ``k[6]`` and ``k[7]`` had M5 wires.
+on M5 to M7 in the start database, which routing must leave as it is.
 
 Routing
 -------

@@ -21,9 +21,12 @@ define eco2_stage
 endef
 
 # NETLIST EDIT
+# The spares whose pins the held wiring leaves room to reach, then the edit
 $(ECO2)/netlist.sha256: $(ECO2_START) FORCE
-	$(call eco2_stamp,$< eco/eco2_netlist.tcl $(PLATFORM))
+	$(call eco2_stamp,$< eco/eco2_access.py eco/eco2_netlist.tcl $(PLATFORM))
 $(ECO2)/eco2_1_netlist.odb: $(ECO2)/netlist.sha256
+	$(call eco2_stage,access,$(ECO2_ENV) openroad -python -exit eco/eco2_access.py)
+	@grep "^eco2 access:" $(ECO2)/logs/access.log
 	$(call eco2_stage,netlist,$(ECO2_ENV) $(OPENROAD) eco/eco2_netlist.tcl)
 	@grep "^eco2 netlist:" $(ECO2)/logs/netlist.log
 

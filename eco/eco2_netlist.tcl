@@ -147,11 +147,14 @@ for {set bit 0} {$bit < 9} {incr bit} {
 }
 
 # FREE SPARES
+# A spare is left out where the access check found a pin without room.
+set blocked [split [string trim [read [open $eco/reports/spare_blocked.txt]]] \n]
+
 proc free_spares {role master} {
   set found {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![regexp "^(spare_\\d+)_${role}_\\d+\$" $name -> group] || [cell $inst] ne $master} {
+    if {![regexp "^(spare_\\d+)_${role}_\\d+\$" $name -> group] || [cell $inst] ne $master || $name in $::blocked} {
       continue
     }
     set free 1
@@ -327,5 +330,5 @@ foreach register $registers d_net $data_nets {
     input A [um [other_pin_gap $spare $register $d_net]] um from the nearest other pin of [plain [$d_net getName]]"
 }
 close $report
-puts "eco2 netlist: _52374_/C on [$tie getName]; [$buffer getName] drives nine OR2x2, the farthest [um $farthest] um from its register"
+puts "eco2 netlist: _52374_/C on [$tie getName]; [$buffer getName] drives nine OR2x2, the farthest [um $farthest] um from its register; [llength $blocked] spares left out for pin access"
 write_db $eco/eco2_1_netlist.odb
