@@ -501,7 +501,8 @@ views-readback-fault:
 	@echo "views-readback-fault: the SDC with an unknown port was rejected"
 .PHONY: views views-readback views-readback-fault
 
-# ECO 2
-# An OPEN whose k field is 0 opens the whole heap (release 1.4). Its RTL and
-# bench changes are patches applied to a copy under build/eco2.
-include eco/eco2_src.mk eco/eco2_test.mk
+# ECO 2 (RELEASE 1.4)
+# An OPEN whose k field is 0 opens the whole heap. Its RTL and bench changes
+# are patches applied to a copy under build/eco2; the layout stages work on
+# release 1.3's routed database.
+include eco/eco2_src.mk eco/eco2_test.mk eco/eco2.mk

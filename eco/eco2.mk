@@ -1,0 +1,116 @@
+# START DATABASE
+# Release 1.3's, unless ECO2_START names another. The patched synthesis, the
+# reference for sign-off's equivalence, comes from eco/eco2_src.mk.
+ECO2 := build/eco2
+ECO2_START ?= $(BUILD)/6_final.odb
+ECO2_ENV := ECO_DIR=$(ECO2) START_ODB=$(ECO2_START)
+
+# STAGES
+# Each stage reruns when the content of its inputs changes, as in the main flow.
+define eco2_stamp
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	@sha256sum $(1) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+define eco2_stage
+	@echo "== eco2 $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(ECO2)/logs/$(1).log 2>&1 || { tail -30 $(ECO2)/logs/$(1).log; echo "== eco2 $(1) failed"; exit 1; }; \
+	echo "== eco2 $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(ECO2)/logs/times.txt
+endef
+
+# NETLIST EDIT
+# The spares whose pins the held wiring leaves room to reach, then the edit
+$(ECO2)/netlist.sha256: $(ECO2_START) FORCE
+	$(call eco2_stamp,$< eco/eco2_access.py eco/eco2_netlist.tcl $(PLATFORM))
+$(ECO2)/eco2_1_netlist.odb: $(ECO2)/netlist.sha256
+	$(call eco2_stage,access,$(ECO2_ENV) openroad -python -exit eco/eco2_access.py)
+	@grep "^eco2 access:" $(ECO2)/logs/access.log
+	$(call eco2_stage,netlist,$(ECO2_ENV) $(OPENROAD) eco/eco2_netlist.tcl)
+	@grep "^eco2 netlist:" $(ECO2)/logs/netlist.log
+
+# CHECK BEFORE ROUTING
+# The changed nets with wiring on the held masks, then slew and timing on the
+# ECO's nets, estimated from placement, with the start database's extracted
+# parasitics on every other net.
+ECO2_START_SPEF ?= $(ECO2_START:.odb=.spef)
+# The hand-off margin of setup and hold
+ECO2_MARGIN_PS := 5
+ECO2_ENV += START_SPEF=$(ECO2_START_SPEF) ECO_MARGIN_PS=$(ECO2_MARGIN_PS)
+$(ECO2)/check.sha256: $(ECO2)/eco2_1_netlist.odb $(ECO2_START_SPEF) FORCE
+	$(call eco2_stamp,$(filter-out FORCE,$^) eco/eco2_check.tcl eco/eco2_spef.py eco/eco2_masks.py flow/corners.tcl $(PLATFORM) $(SDC))
+$(ECO2)/reports/check.txt: $(ECO2)/check.sha256
+	$(call eco2_stage,masks,$(ECO2_ENV) openroad -python -exit eco/eco2_masks.py)
+	@grep "^eco2 masks:" $(ECO2)/logs/masks.log
+	@cat $(ECO2)/reports/masks.txt
+	$(call eco2_stage,check,$(ECO2_ENV) $(OPENROAD) eco/eco2_check.tcl)
+	@grep "^eco2 check:\|^setup\|^hold" $(ECO2)/logs/check.log
+eco2-check: $(ECO2)/reports/check.txt
+.PHONY: eco2-check
+
+# ROUTING
+# A round that leaves markers on the ECO's nets hands them to the next as
+# obstructions. The router's passes from the fifth on take large tiles,
+# which among the held shapes cost minutes and tens of GB each, so it stops
+# after four and the next round takes what is left.
+ECO2_ROUTE_ROUNDS := 4
+ECO2_DROUTE_ITERATIONS := 4
+ECO2_ENV += ECO_DROUTE_ITERATIONS=$(ECO2_DROUTE_ITERATIONS)
+$(ECO2)/route.sha256: $(ECO2)/eco2_1_netlist.odb $(ECO2)/reports/check.txt FORCE
+	$(call eco2_stamp,$< $(ECO2_START) eco/eco2_route.py eco/eco2_route_check.tcl eco/eco2.mk $(PLATFORM) flow/settings/route.tcl)
+$(ECO2)/eco2_2_route.odb: $(ECO2)/route.sha256
+	@rm -f $(ECO2)/route_obstructions.txt
+	@for round in $$(seq $(ECO2_ROUTE_ROUNDS)); do \
+	  echo "== eco2 route, round $$round"; \
+	  $(ECO2_ENV) openroad -python -exit eco/eco2_route.py > $(ECO2)/logs/route_$$round.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    $(ECO2_ENV) $(OPENROAD) eco/eco2_route_check.tcl > $(ECO2)/logs/route_check_$$round.log 2>&1; status=$$?; \
+	    grep "^eco2 route check:" $(ECO2)/logs/route_check_$$round.log; \
+	  fi; \
+	  cp $(ECO2)/reports/route.txt $(ECO2)/reports/route_$$round.txt; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	cat $(ECO2)/reports/route.txt; \
+	[ $$status -eq 0 ] || { tail -30 $(ECO2)/logs/route_$$round.log; echo "== eco2 route failed"; rm -f $@; exit 1; }
+
+# FINAL VIEWS
+# Fill, the final database, extraction and the GDS, by the released scripts.
+# The start database's fill stays, so the fill step finds no gap.
+$(ECO2)/final.sha256: $(ECO2)/eco2_2_route.odb FORCE
+	$(call eco2_stamp,$< flow/final.tcl $(ROUTE_SETTINGS))
+$(ECO2)/6_final.odb: $(ECO2)/final.sha256
+	cp $(ECO2)/eco2_2_route.odb $(ECO2)/5_3_eco.odb
+	$(call eco2_stage,final,BUILD_DIR=$(ECO2) $(OPENROAD) flow/final.tcl)
+	@grep "^final:" $(ECO2)/logs/final.log
+
+$(ECO2)/gds.sha256: $(ECO2)/6_final.odb FORCE
+	$(call eco2_stamp,$< $(ECO2)/6_final.def flow/stream_gds.py)
+$(ECO2)/6_final.gds: $(ECO2)/gds.sha256
+	$(call eco2_stage,gds,$(PYTHON_EXE) flow/stream_gds.py $(ECO2)/6_final.def $@ $(DESIGN))
+
+# The routed layout with the ECO's cells marked: the spares used, the OPEN
+# legality gate and the nine k registers
+$(ECO2)/image.sha256: $(ECO2)/6_final.gds FORCE
+	$(call eco2_stamp,$< $(ECO2)/6_final.odb eco/eco2_marks.tcl flow/route_images.py)
+$(ECO2)/eco2_layout.png: $(ECO2)/image.sha256
+	$(call eco2_stage,marks,MARKS_ODB=$(ECO2)/6_final.odb MARKS_OUT=$(ECO2)/eco2_layout.marks $(OPENROAD) eco/eco2_marks.tcl)
+	$(call eco2_stage,image,$(PYTHON_EXE) flow/route_images.py routed $(ECO2)/6_final.gds $@ $(ECO2)/eco2_layout.marks)
+
+eco2: $(ECO2)/6_final.gds $(ECO2)/eco2_layout.png
+.PHONY: eco2
+
+# SIGN-OFF
+# Sign-off at level bse_eco2 against the patched synthesis, then the own
+# checks on the ECO's database, with the four-state check and the power
+# ratios from the patched copy.
+ECO2_OWN_CHECKS := check-slvt check-gated check-scan-chains check-scan-shift check-clock-tree \
+  check-slvt-fault check-gated-fault check-scan-chains-fault check-scan-shift-fault check-clock-tree-fault
+eco2-signoff: eco2 $(ECO2)/1_synth.v
+	@status=0; \
+	signoff run signoff/bse_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
+	for check in $(ECO2_OWN_CHECKS); do $(MAKE) --no-print-directory $$check BUILD=$(ECO2) || status=1; done; \
+	FOUR_STATE_BUILD=$(CURDIR)/$(ECO2)/four_state bash $(ECO2)/src/scripts/four_state_sim.sh || status=1; \
+	bash $(ECO2)/src/scripts/power_ratio.sh $(CURDIR)/$(ECO2)/6_final.v $(CURDIR)/$(ECO2)/6_final.spef || status=1; \
+	exit $$status
+.PHONY: eco2-signoff
