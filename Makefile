@@ -192,7 +192,8 @@ spares-image: $(BUILD)/spares.png
 
 # SIGN-OFF
 # Every check of the signoff command on the final layout, then the
-# project's own checks, each a make target. Both run even when the first fails.
+# project's own checks, each a make target, then ECO 2 (release 1.4) on the
+# final database with its own sign-off. Each runs even when one before fails.
 OWN_CHECKS :=
 
 # OWN CHECKS
@@ -348,6 +349,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/route.png $(BUILD)/congestion.png $(BUILD
 	@status=0; \
 	signoff run signoff/bse.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 # REPORTS AND PICTURE
