@@ -276,3 +276,15 @@ area without taps and macros.
      - not routed
      - not read
      - `r17 <r17_spares.rst>`_
+   * - r17 ECO 2
+     - 1e2117f (sign-off), 47918f6 (layout stages)
+     - ECO 2 on r17's final database to GDS, sign-off at ``bse_eco2``
+       (SIGNOFF FAIL: routing, three wire pieces under the minimum area;
+       frozen, equiv and goals passed)
+     - +5.3
+     - 0
+     - +17.8 at SS, +6.1 at FF
+     - not read
+     - 3 Min_Area markers at sign-off, 0 from the router's check
+     - 8,747
+     - `ECO 2 trial <r17_eco2_trial.rst>`_

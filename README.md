@@ -14,7 +14,8 @@ macros.
 The picture is the placed design of runs r08 to r10, whose placements are
 the same (macros dark grey, unnamed combinational cells light grey); from
 r11 on the pins are in bit order, so later placements differ in detail. `runs/r16_route.png` shows the
-routed layout of r16 (release 1.2), `runs/r16_congestion.png` its global
+routed layout of r16 (release 1.2), `runs/r17_spares.png` the 72 spare
+groups of run r17 on its routed layout, `runs/r16_congestion.png` its global
 route's use of each layer and `runs/r16_bank_gates.png` its 16 bank clock
 gates; `runs/r13_route.png` is release 1.0.1's routed layout and
 `runs/r13_eco1_layout.png` the cells that ECO 1 added and removed (release
@@ -30,6 +31,39 @@ gates; `runs/r13_route.png` is release 1.0.1's routed layout and
 | 1.2 | power recovery: 1.1's function implemented again with a clock gate on each register-file bank pin, BUFx8 for most of the tree's inner buffers and the merge's bound sums formed ahead of the pop | 1c01ce8 | r16 | SIGNOFF PASS at `bse`, the power goal met (43.75 mW, at most 46.0), every own check passing |
 
 ## Status
+
+Releases 1.3 (spare cells, plan section Release 1.3) and 1.4 (ECO 2, an
+OPEN with k = 0 opens the whole heap, as a metal-only change on 1.3's
+routed database; plan section ECO 2) are in work and not released. Their
+flow, checks and patches have landed, and one development run of each was
+made:
+
+- Run r17 (`runs/r17_spares.rst`, a clean checkout of aca9fd3 beside the
+  lock, `make signoff`) placed 72 spare groups (1,368 cells, 143.8 um2)
+  before global placement and gave SIGNOFF PASS at `bse` (29 passed, the
+  lock check among them): power 43.72 mW, setup +5.3 ps at SS, hold
+  +6.1 ps at FF, standard cells 24.11 mW at the tree stage and 24.80 mW
+  at sign-off. On its database the mainline's own checks pass (spare check
+  6 of 6, farthest cell 13.07 um from a group; scan chains and gating with
+  the spare flops apart) except the clock skew check, 116.9 ps against the
+  plan's 100 ps. Gate skew now stops 88 ps after the earliest register
+  (e903b70); on r17's placement that gave 86.0 ps at the tree stage (trial
+  x2), which no full run has taken to sign-off yet.
+- ECO 2's layout flow (`make eco2`) ran on r17's final database: the edit
+  moved `_52374_/C` (the k zero detect's only reader in the OPEN legality)
+  to a spare tie-low net and used a spare BUFx4 and nine spare OR2x2 into
+  the k registers; 26 nets were routed in one round with no marker, with
+  every new shape on M1 to M4 and none changed on M5 to M7
+  (`runs/r17_eco2_trial.rst`). Sign-off at `bse_eco2` passed equivalence
+  with the patched synthesis, the frozen check (M5 to M7 and V4 to V7
+  held) and the goals (0 cells added, removed, moved or resized, 26 nets
+  rerouted of at most 625, setup +5.3 ps, hold +6.1 ps), and failed
+  routing on three wire pieces below the minimum area on M2, M3 and M4
+  where branches join kept wiring (and the record check, which has no
+  `bse_eco2` row before a release run). That is open.
+
+Release 1.3 and 1.4 are to come from one `make signoff RECORD=1` of a clean
+checkout beside the lock, which has not been run.
 
 Release 1.2 (power recovery, plan section Release 1.2) is signed off. It
 is run r16 (`runs/r16_release.rst`): one `make signoff RECORD=1` from a
@@ -79,7 +113,7 @@ neither a larger buffer nor the repair's estimate could mend, and a fanout
 bound in the repair cost 9 to 39 ps of setup. In r13 the two halves of
 that net reach 73.1 and 58.4 ps, and the block's worst slew is 252.9 ps.
 
-Figures in this README are r16's (release 1.2, commit 1c01ce8) unless they name another run.
+Figures in this README are r16's (release 1.2, commit 1c01ce8) unless they name another run; r17's come from aca9fd3. Release 1.2 is rebuilt by `make signoff` at 1c01ce8.
 
 The frozen outline is 108.810 x 152.280 um (16,569.6 um2), with a core of
 106.650 x 150.120 um (16,010.3 um2). After freeze the RTL changed with a
@@ -124,6 +158,20 @@ Release 1.2, run r16 (1.0.1's and 1.1's figures are in `runs/r13_release.rst`, 1
 
 Open:
 
+- Releases 1.3 and 1.4 have no release run yet. In the development run
+  r17 the own clock skew check failed (116.9 ps against 100 ps); its fix
+  (e903b70) has been run to the tree stage only. r17's timing met the
+  hand-off margin by 0.3 ps of setup (the merge's `p_len`) and 1.1 ps of
+  hold at FF.
+- ECO 2's routing leaves wire pieces below the minimum area where a
+  branch joins a net's kept wiring (three on r17, sign-off routing), and
+  one pruned stub of `net8902` stays on M4 and M5 without a pin at its
+  end, so that M5 is unchanged.
+- ECO 2: the spare check has no form for an ECO's database, where the
+  used spares are no longer tied (`make check-spares` is not run on it);
+  the ECO's pin-access, pre-route and route checks have not been seen to
+  fail on a bad input; DRC seeds on the ECO's GDS, and the views of 1.3
+  and 1.4, are not made yet.
 - Small margins in r16: the standard cells take 24.82 of their 24.9 mW
   at full load, the own check's clock skew is 96.2 of 100 ps, and hold at
   FF is +8.5 ps (`post_ready[6]_reg`), 3.5 ps over the hand-off margin.
@@ -247,11 +295,14 @@ pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, heap unit bench, the four-state reset check and its fault case, signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with the floorplan check and its fault case, signoff's early check on the placed database, and the root latency checks with their mutants |
+| `make test` | the test command: model tests, heap unit bench, the four-state reset check and its fault case, signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with the floorplan check and its fault case, signoff's early check on the placed database, the root latency checks with their mutants, and ECO 2's tests on its patched copy with their fault case |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages; each reruns when its inputs' content changes |
-| `make signoff` | rebuilds what changed through GDS, then runs `signoff run signoff/bse.toml` and every own check with its fault case; `RECORD=1` records sign-off's figures in `runs/signoff.csv` |
+| `make signoff` | rebuilds what changed through GDS, then runs `signoff run signoff/bse.toml` and every own check with its fault case, then ECO 2 on the final database and its sign-off (`make eco2-signoff`); `RECORD=1` records both levels in `runs/signoff.csv` |
 | `make eco1`, `make eco1-signoff`, `make eco1-views`, `make eco1-test` | at c886c18 only: ECO 1 (release 1.1) on 1.0.1's final database, its sign-off at `bse_eco1`, its views and its tests on the patched copy |
 | `scripts/drc_seeds.sh FIRST LAST [PARALLEL] [JOBS]` | sign-off's drc on the final GDS with more seeds, each in its own folder, then the table of windows drawn (`scripts/drc_windows.py`) |
+| `make cts-power` | standard-cell power at full load on the tree stage's database with placement parasitics; the flow stops before routing above 24.2 mW |
+| `make eco2-test`, `make eco2-test-fault` | ECO 2's patched model tests, testbench (with the k = 0 case) and four-state check on the copy in `build/eco2/src`, and the patched bench failing on the unpatched RTL (run by `make test`) |
+| `make eco2`, `make eco2-signoff` | ECO 2 (release 1.4) on release 1.3's final database to GDS, and its sign-off at `bse_eco2` with the own checks on the ECO's database |
 | `make power-groups` | splits sign-off's power folder by group (macro clock pins, assumed macro power, clock tree, flop clock pins, other cells, leakage) and by the stage that made each cell, into `build/bse/reports/power_groups.txt` (`power-groups-fault` must see a truncated table rejected) |
 | `make hold-classes` | counts hold repair's cells by the class of path they delay (scan chain links, each unit, ports, clock-gate enables, shared), with area and leakage at TT, into `build/bse/reports/hold_classes.txt`; `OWN_ODB` picks the database |
 | `make bank-gates-image` | the routed picture with the 16 bank clock gates marked, `build/bse/bank_gates.png` |
@@ -275,8 +326,8 @@ pytest.
 | `tb/` | top-level testbench and heap unit bench |
 | `tests/cases/` | generated test inputs and expected results |
 | `flow/` | Yosys and OpenROAD scripts, settings by stage, SDC |
-| `signoff/` | sign-off configurations (`bse`, `bse_eco1`) and the locked limits |
-| `eco/` | ECO 1: its patches, stage scripts and make rules |
+| `signoff/` | sign-off configurations (`bse`, `bse_eco1`, `bse_eco2`) and the locked limits |
+| `eco/` | ECO 1 and ECO 2: their patches, stage scripts and make rules |
 | `designs/` | the design file of ECO 1's patched copy |
 | `scripts/` | the project's own checks |
 | `doc/` | plan, interface, design review, verification and integration notes |
