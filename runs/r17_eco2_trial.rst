@@ -126,12 +126,16 @@ The goals: 0 cells added, removed, moved or resized, 26 nets rerouted
 for ``bse_eco2`` yet; the release run writes it.
 
 The routing check found three wire pieces below the minimum area, each on
-a net that kept its wiring and gained a branch: ``net8900`` (its branch is
-0.33 um in all, tapped 0.16 um from the pin), ``net8901`` and
+a net that kept its wiring and lost a stub: ``net8900``, ``net8901`` and
 ``u_cmd.word_field[0]``. The router's own check in the scratch session, and
-the stage's check after the splice, did not report them. Pieces left by
-pruning or by the splice at the tap must be merged or extended to the
-layer's minimum area before ECO 2 can sign off; that is open.
+the stage's check after the splice, did not report them. Read against r17's
+wiring, the first two sit on a via stack (M2, V2, an M3 pad, V3, M4) whose
+M2 segment (``net8900``) or M4 segment (``net8901``) led to the lost k
+register pin. Pruning removed that segment and stopped at the stack, which
+it took for a branch point, so the via's landing on that layer was left
+alone below the minimum area. Pruning must go on through a via whose far
+side is left with nothing but its own pad, or the pad must be grown to the
+layer's minimum area; until then ECO 2 does not sign off.
 
 Own checks on the ECO's database
 ================================
