@@ -243,6 +243,18 @@ def prune(name, items, lost_pins, kept_pins):
     def on_kept_pin(index):
         return any(touch(box, pin) for box in items[index]["boxes"] for pin in kept_boxes)
 
+    # A via joined on one of its two metal layers only leads nowhere, however
+    # many items touch it there, and its landing alone would break the
+    # minimum area (three such landings in the trial on r17)
+    def dangling_via(index, live):
+        item = items[index]
+        if item["kind"] != "via":
+            return False
+        metals = via_layers(item["via"])
+        sides = {box[0] for box in item["boxes"] if box[0] in metals
+                 and any(touch(box, other_box) for other in live for other_box in items[other]["boxes"])}
+        return len(sides) < 2
+
     removed = []
     trimmed = []
     held_stubs = []
@@ -258,7 +270,7 @@ def prune(name, items, lost_pins, kept_pins):
             live = [other for other in neighbours[index] if other in alive]
             if above_new_layers(item):
                 continue
-            if index not in on_pin and (on_kept_pin(index) or len(live) > 1):
+            if index not in on_pin and (on_kept_pin(index) or (len(live) > 1 and not dangling_via(index, live))):
                 if item["kind"] == "segment" and came_from.get(index) is not None:
                     if trim(item, items[came_from[index]], [items[other] for other in live]):
                         trimmed.append(index)

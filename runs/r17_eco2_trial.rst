@@ -135,7 +135,20 @@ register pin. Pruning removed that segment and stopped at the stack, which
 it took for a branch point, so the via's landing on that layer was left
 alone below the minimum area. Pruning must go on through a via whose far
 side is left with nothing but its own pad, or the pad must be grown to the
-layer's minimum area; until then ECO 2 does not sign off.
+layer's minimum area.
+
+The route stage now treats a via joined on one of its metal layers only as
+a leaf and prunes through it. Rerun on the same netlist stage in the same
+checkout (route, route check, ``flow/final.tcl`` and ``flow/stream_gds.py``
+by hand), it pruned 10 more items of ``net8900``, 2 of
+``u_cmd.word_field[0]`` and 1 of ``net8901``, routed in one round with no
+marker, read setup +5.3 ps and hold +6.1 ps again, and sign-off's routing
+and frozen checks then passed::
+
+   PASS  frozen       13 of 13 items passed, 208 s
+   PASS  routing      5 of 5 items passed, 526 s
+
+The other checks of ``bse_eco2`` were not run again on that database.
 
 Own checks on the ECO's database
 ================================

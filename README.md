@@ -60,7 +60,9 @@ made:
   rerouted of at most 625, setup +5.3 ps, hold +6.1 ps), and failed
   routing on three via landings below the minimum area on M2, M3 and M4
   that stub pruning left behind (and the record check, which has no
-  `bse_eco2` row before a release run). That is open.
+  `bse_eco2` row before a release run). With pruning carried through such
+  vias, the ECO rerouted on r17 passed sign-off's routing and frozen checks;
+  the rest of `bse_eco2` was not run again on it.
 
 Release 1.3 and 1.4 are to come from one `make signoff RECORD=1` of a clean
 checkout beside the lock, which has not been run.
@@ -163,10 +165,7 @@ Open:
   (e903b70) has been run to the tree stage only. r17's timing met the
   hand-off margin by 0.3 ps of setup (the merge's `p_len`) and 1.1 ps of
   hold at FF.
-- ECO 2's stub pruning stops at a via stack whose segment on one side led
-  to the lost pin, and leaves that via's landing below the minimum area
-  (three on r17, sign-off routing; `runs/r17_eco2_trial.rst`), and
-  one pruned stub of `net8902` stays on M4 and M5 without a pin at its
+- ECO 2: one pruned stub of `net8902` stays on M4 and M5 without a pin at its
   end, so that M5 is unchanged.
 - ECO 2: the spare check has no form for an ECO's database, where the
   used spares are no longer tied (`make check-spares` is not run on it);
