@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from rst_tables import list_table, replace_tables
+
 CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
 TITLE = "Timing model arcs"
 SCAN_PORTS = re.compile(r"scan_(en|in|out)\b")
@@ -22,7 +24,10 @@ def parse(items, position=0):
         if items[position] == ":":
             value = items[position + 1].strip('"')
             children.append((name, [value]))
-            position += 3
+            position += 2
+            # write_timing_model ends the cell's area without a semicolon
+            if items[position] == ";":
+                position += 1
             continue
         arguments = []
         position += 1
@@ -39,6 +44,18 @@ def parse(items, position=0):
             children.append((name, arguments))
             position += 1
     return children, position
+
+
+def read_library(path):
+    # A file cut short leaves a group open, so the parse must end exactly at its last token
+    items = tokens(open(path).read())
+    try:
+        library, position = parse(items)
+    except IndexError:
+        position = None
+    if position != len(items) or len(library) != 1 or len(library[0]) != 3:
+        sys.exit(f"liberty_arcs: {path} does not parse to its end as one library")
+    return library[0]
 
 
 def groups(children, kind):
@@ -70,8 +87,8 @@ def at_load(table, load):
 
 
 def arcs(path, load, scan):
-    library, _ = parse(tokens(open(path).read()))
-    cell = groups(library[0][2], "cell")[0]
+    library = read_library(path)
+    cell = groups(library[2], "cell")[0]
     pins = groups(cell[2], "pin")
     for bus in groups(cell[2], "bus"):
         pins += groups(bus[2], "pin")
@@ -102,50 +119,26 @@ def arcs(path, load, scan):
 
 
 def table(views, run, load):
-    lines = [
-        f".. list-table:: {TITLE}, run {run}",
-        "   :header-rows: 1",
-        "",
-        "   * - Corner",
-        "     - Ports",
-        "     - Worst setup",
-        "     - Worst hold",
-        f"     - Longest clock to output at {load:g} fF",
-        f"     - Shortest clock to output at {load:g} fF",
-    ]
+    rows = [["Corner", "Ports", "Worst setup", "Worst hold",
+             f"Longest clock to output at {load:g} fF", f"Shortest clock to output at {load:g} fF"]]
     for corner, kit_corner in CORNERS:
         for scan in (False, True):
             found = arcs(f"{views}/bse_{corner}.lib", load, scan)
-            lines.append(f"   * - {kit_corner}")
-            lines.append("     - scan" if scan else "     - functional")
-            for key in ("setup", "hold", "longest", "shortest"):
-                value, pin = found[key]
-                lines.append(f"     - {value:.1f} ps (``{pin}``)")
-    return lines
+            cells = [f"{found[key][0]:.1f} ps (``{found[key][1]}``)" for key in ("setup", "hold", "longest", "shortest")]
+            rows.append([kit_corner, "scan" if scan else "functional"] + cells)
+    return list_table(f"{TITLE}, run {run}", rows)
 
 
-def replace(doc, lines):
-    text = open(doc).read().split("\n")
-    start = next((i for i, line in enumerate(text) if line.startswith(f".. list-table:: {TITLE}")), None)
-    if start is None:
-        sys.exit(f"liberty_arcs: {doc} has no table titled {TITLE}")
-    end = start + 1
-    while end < len(text) and (text[end] == "" or text[end].startswith(" ")):
-        end += 1
-    while text[end - 1] == "":
-        end -= 1
-    open(doc, "w").write("\n".join(text[:start] + lines + text[end:]))
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Worst input and output arcs of the block's timing models")
+    parser.add_argument("views", help="folder with bse_slow.lib, bse_typical.lib and bse_fast.lib")
+    parser.add_argument("--run", required=True, help="run that wrote the views, named in the table's title")
+    parser.add_argument("--load", type=float, default=4.0, help="output load in fF")
+    parser.add_argument("--doc", help="replace the table in this document instead of printing it")
+    options = parser.parse_args()
 
-
-parser = argparse.ArgumentParser(description="Worst input and output arcs of the block's timing models")
-parser.add_argument("views", help="folder with bse_slow.lib, bse_typical.lib and bse_fast.lib")
-parser.add_argument("--run", required=True, help="run that wrote the views, named in the table's title")
-parser.add_argument("--load", type=float, default=4.0, help="output load in fF")
-parser.add_argument("--doc", help="replace the table in this document instead of printing it")
-options = parser.parse_args()
-
-lines = table(options.views, options.run, options.load)
-if options.doc:
-    replace(options.doc, lines)
-else:
-    print("\n".join(lines))
+    lines = table(options.views, options.run, options.load)
+    if options.doc:
+        replace_tables(options.doc, [(TITLE, lines)], "liberty_arcs")
+    else:
+        print("\n".join(lines))
