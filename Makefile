@@ -504,6 +504,27 @@ views-readback-fault:
 	@echo "views-readback-fault: the SDC with an unknown port was rejected"
 .PHONY: views views-readback views-readback-fault
 
+# INTEGRATION NOTES TABLES
+# scripts/integration_tables.py reads the run's build and sign-off folders and
+# the log of the make that ran the own checks, which print only to make's
+# output, so CHECKS_LOG must name that log. The script must pass on the run's
+# own files and stop on a power report cut off in mid-line.
+INTEGRATION_FAULT := $(BUILD)/integration_fault
+integration-tables-fault:
+	@test -n "$(CHECKS_LOG)" || { echo "integration-tables-fault: CHECKS_LOG must name the make log of the own checks"; exit 1; }
+	@rm -rf $(INTEGRATION_FAULT)
+	@mkdir -p $(INTEGRATION_FAULT)/$(notdir $(BUILD))/reports $(BUILD)/logs
+	python3 scripts/integration_tables.py --build $(BUILD) --signoff $(SIGNOFF_OUT) --log $(CHECKS_LOG) --run good \
+	  > $(INTEGRATION_FAULT)/tables.rst 2> $(BUILD)/logs/integration_tables.log
+	ln -s $(abspath $(BUILD)/views) $(INTEGRATION_FAULT)/$(notdir $(BUILD))/views
+	cp tests/cases/integration_power_groups_cut.txt $(INTEGRATION_FAULT)/$(notdir $(BUILD))/reports/power_groups.txt
+	! python3 scripts/integration_tables.py --build $(INTEGRATION_FAULT)/$(notdir $(BUILD)) --signoff $(SIGNOFF_OUT) \
+	  --log $(CHECKS_LOG) --run cut > $(BUILD)/logs/integration_tables_fault.log 2>&1
+	grep -q "^integration_tables: .*/reports/power_groups.txt line 27: cannot read 'clock gates (175), internal and swi'" \
+	  $(BUILD)/logs/integration_tables_fault.log
+	@echo "integration-tables-fault: the power report cut off in mid-line was rejected"
+.PHONY: integration-tables-fault
+
 # ECO 2 (RELEASE 1.4)
 # An OPEN whose k field is 0 opens the whole heap. Its RTL and bench changes
 # are patches applied to a copy under build/eco2; the layout stages work on

@@ -327,6 +327,7 @@ pytest.
 | `make views-readback` | reads every view back in OpenROAD and KLayout and writes `build/bse/views/readback.txt` (`views-readback-fault` must see it fail) |
 | `make bench-latency` | the testbench runs with the root latency and read data checkers bound in (`bench-latency-fault` must see all four mutants fail) |
 | `python3 scripts/timing_classes.py FILE` | splits a sign-off timing table's setup endpoints by path class |
+| `python3 scripts/integration_tables.py --build DIR --signoff DIR --log FILE --run NAME [--beside RUN BUILD SIGNOFF LOG] [--doc doc/integration.rst]` | rewrites the measured tables of the integration notes (IR drop, power by group, clock arrival, clock tree, port budgets, scan chains, views readback, timing model arcs) from a run's build folder, its sign-off folder at the level and the log of the make that ran its own checks, with a second run's figures beside them where they differ; it stops on a missing source or a line it cannot read (`make integration-tables-fault CHECKS_LOG=FILE` must see a power report cut off in mid-line rejected) |
 | `DEPTH_ODB=build/bse/4_cts.odb DEPTH_OUT=FILE THREADS=4 openroad -exit -no_init scripts/clock_tree_depth.tcl` | splits each register's clock arrival at SS into the tree builder's delay buffers, gate skew and the branch's own depth (needs `PLATFORM_DIR` and `BUILD_DIR` as the Makefile exports them) |
 | `bash tb/run.sh` | the ten testbench runs on the RTL |
 | `make check-slvt check-gated check-scan-chains check-scan-shift check-four-state check-clock-tree check-spares power-ratio` | the project's own checks (each has a `-fault` target that must see it fail); `check-spares` holds the spare groups to the spares stage's database (`SPARES_ODB`, by default `build/bse/2_4_spares.odb`) |
