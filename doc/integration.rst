@@ -8,19 +8,29 @@ power, clock and connect one copy. The port behaviour is in the interface
 specification, and the numbers behind the floorplan and budgets are in the
 plan.
 
-The measured figures below come from run r16, release 1.2. Its sign-off
-passed at ``bse`` and every own check and fault case of ``make signoff``
-passed::
+The measured figures below come from run r18, release 1.3 (record
+``runs/r18_release.rst``). Its sign-off passed at ``bse`` and every own
+check and fault case of ``make signoff`` passed::
 
-   SIGNOFF PASS bse: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Run r16's record is ``runs/r16_release.rst``. Where a table gives run r13
-beside r16, that is release 1.1's figure. Release 1.3 is run r18
-(``runs/r18_release.rst``): its sign-off passed at ``bse`` with power at
-43.70 mW, setup +16.2 ps at SS, hold +8.5 ps at FF, port skew 36.3 ps and
-clock skew 99.2 ps, and its hand-off views carry its own clock arrivals,
-port budgets and timing models. The tables below have not been redone for
-r18.
+Where a table gives run r16 beside r18, that is release 1.2's figure
+(``runs/r16_release.rst``), and a column headed with both runs holds a
+figure that the two share. The measured tables are written by
+``scripts/integration_tables.py`` from each run's build folder, its
+sign-off folder at ``bse`` and the log of its ``make signoff``, which holds
+the own checks' lines.
+
+Release 1.4 (ECO 2) changes only M1 to M4 and V1 to V3 of 1.3's routed
+database, and no clock, scan chain or port. The sections Outline and
+layers, Pins, Supply, Keep-outs, Clock, Reset, Port timing and Test
+therefore describe 1.4 too, and the section Spare cells does except for
+the spares that the ECO uses. Its timing models and parasitics are its own.
+Where 1.4's figures were read from run r19e (ECO 2 on r18's database,
+sign-off at ``bse_eco2``), the sections below give them. 1.4's hand-off
+views are not yet built, so the port budgets, the readback and the timing
+model arcs are 1.3's only.
+
 Release 1.0.1's and 1.1's figures are in run r13's record
 (``runs/r13_release.rst``), and release 1.0's in run r10's
 (``runs/r10_release.rst``).
@@ -62,20 +72,21 @@ Bursts in release 1.0). A NoC port that takes bursts of 64 bytes needs 1.1.
 Release 1.1 keeps 1.0.1's outline, pins, pin order, placement and clock
 tree. Its new register (``u_result.bursts_left[5]_reg``) takes the scan slot
 of the register it replaces (``u_result.beat[3]_reg``), so every scan chain
-keeps 1.0.1's length and inversion parity (r13 in the scan table below).
+keeps 1.0.1's length and inversion parity (run r13's record).
 
 Release 1.2 keeps 1.1's ports, port behaviour, outline, pin placement and
 supply pins, so it replaces 1.1 in the chip's layout and wiring without a
 change outside the block. Its abstract is the same as 1.1's. It is placed
 and routed anew, so its clock arrivals, port budgets in the hand-off SDC,
-timing models, scan chains and power are its own (sections below, from run
-r16). Scan chain 2 has one flop more than in 1.1, so the chip's test
+timing models, scan chains and power are its own (r16 in the tables
+below). Scan chain 2 has one flop more than in 1.1, so the chip's test
 program must count its inversions again (section Test).
 
 Release 1.3 keeps 1.2's function, ports, outline, pin placement and supply
 pins, so it replaces 1.2 without a change outside the block. It is placed
 and routed anew around the spare groups, so its clock arrivals, port budgets,
-timing models, scan chains and power are its own.
+timing models and power are its own (sections below). Its scan chains have
+1.2's lengths and inversions (section Test).
 
 Release 1.4 is not yet signed off (``runs/r18_eco2.rst``). It differs
 from 1.3 at the ports in one rule: an OPEN whose k field
@@ -186,40 +197,51 @@ drop, from the bumps to the crossings, within what is left of the chip's
 budget. The drop was computed with the specification's macro powers,
 1.5 mW for each heap register file and 2 mW for the length table.
 
-Sign-off's static drop is within the block's share on both rails. It fell
-with the power behind it (43.7 mW in r16, 57.4 mW in r13).
+Sign-off's static drop is within the block's share on both rails. In r18
+the worst point of both rails is the odd bank of heap level 5 near the east
+edge, where in r16 the worst VSS point was a clock buffer of the merge near
+the west edge. Sign-off's ir check at ``bse_eco2`` in r19e (release 1.4)
+gives r18's drops at the same points.
 
 .. list-table:: Static IR drop, sign-off
    :header-rows: 1
 
    * - Rail
+     - Figure
+     - r18
      - r16
-     - Worst in r16
-     - r13
-     - Worst in r13
    * - VDD
+     - drop (limit 2%)
      - 0.69% (4.85 mV)
-     - odd bank of heap level 5, near the east edge (104.668, 94.176 um)
-     - 1.25% (8.73 mV)
-     - the same place
+     - 0.69% (4.85 mV)
+   * - VDD
+     - worst point (um)
+     - ``u_heap.g_rf_level[5].u_level.u_odd.g_32x46.u_macro`` at (104.668,
+       94.176)
+     - ``u_heap.g_rf_level[5].u_level.u_odd.g_32x46.u_macro`` at (104.668,
+       94.176)
    * - VSS
+     - drop (limit 2%)
+     - 0.61% (4.26 mV)
      - 0.74% (5.16 mV)
-     - clock buffer ``clkbuf_2_3__f_u_merge.g_stream[3].head_clk`` of the
-       merge, near the west edge (11.556, 84.780 um)
-     - 1.11% (7.77 mV)
-     - odd bank of heap level 6, near the east edge (104.668, 74.496 um)
+   * - VSS
+     - worst point (um)
+     - ``u_heap.g_rf_level[5].u_level.u_odd.g_32x46.u_macro`` at (104.668,
+       93.408)
+     - ``clkbuf_2_3__f_u_merge.g_stream[3].head_clk`` at (11.556, 84.78)
 
 Power
 =====
 
 Sign-off's power at TT on the testbench's sustained workload (mode func,
-workload window 699 to 3,273 ns) is 43.75 mW in r16, against 57.45 mW for
-release 1.1 in r13 and the plan's goal of 46.0 mW for release 1.2. Both
-figures include the specification's assumed macro power of 14.0 mW
-(1.5 mW for each heap register file and 2 mW for the length table), which
-sign-off adds to the macros' own Liberty power. The macro figures are that
-assumption and the kit's fake memory views, not a model of the silicon, so
-the total is an estimate.
+workload window 699 to 3,273 ns) is 43.70 mW in r18, against the plan's
+goal of 46.0 mW, and the same 43.70 mW at ``bse_eco2`` in r19e
+(release 1.4). Release 1.2 read 43.75 mW in r16 and release 1.1
+57.45 mW in r13. These figures include the specification's assumed macro
+power of 14.0 mW (1.5 mW for each heap register file and 2 mW for the
+length table), which sign-off adds to the macros' own Liberty power. The
+macro figures are that assumption and the kit's fake memory views, not a
+model of the silicon, so the total is an estimate.
 
 ``make power-groups`` splits sign-off's figure by group
 (``build/bse/reports/power_groups.txt``), and the groups add up to it.
@@ -228,52 +250,53 @@ the total is an estimate.
    :header-rows: 1
 
    * - Group
+     - r18
      - r16
-     - r13
    * - register-file clock pins, all 16
      - 0.838
-     - 13.176
+     - 0.838
    * - register-file data, address and enable pins, and leakage
      - 1.038
-     - 1.040
+     - 1.038
    * - specification's assumed macro power (8 x 1.5 + 2)
      - 14.000
      - 14.000
    * - length table macro (clock pin, other pins, leakage)
+     - 3.023
      - 3.025
-     - 3.026
-   * - clock buffers (r16: 1,172, r13: 1,195)
-     - 5.824
-     - 7.236
-   * - clock gates (r16: 175, r13: 159)
-     - 0.272
-     - 0.265
+   * - clock buffers
+     - 5.745 (1,157 buffers)
+     - 5.824 (1,172 buffers)
+   * - clock gates
+     - 0.271 (175 gates)
+     - 0.272 (175 gates)
    * - flop clock pins (estimate)
      - 5.185
      - 5.185
    * - other standard-cell power (remainder)
+     - 13.425
      - 13.372
-     - 13.329
    * - standard-cell leakage
-     - 0.193
+     - 0.180
      - 0.193
    * - total, sign-off's power
+     - 43.704
      - 43.747
-     - 57.449
 
-The bank clock gates take 12.34 mW off, because each register-file clock
-pin now runs only in the cycles that its gate enables, where in 1.1 it ran
-whenever the heap was busy. The smaller tree buffers take 1.41 mW off
-(939 of the 1,172 clock buffers are BUFx8 in r16, against 181 of 1,195 in
-r13). The flop clock pins are an estimate, because sign-off's table gives
-a flop's internal power as one figure, and the other standard-cell power
-is what is left.
+Against release 1.1 (r13), the bank clock gates of 1.2 took 12.34 mW off
+the register-file clock pins, because each pin now runs only in the cycles
+that its gate enables, where in 1.1 it ran whenever the heap was busy. The
+smaller tree buffers took 1.41 mW off the clock buffers (181 of 1,195 were
+BUFx8 in r13). In r18, 918 of the 1,157 clock buffers are BUFx8 (r16: 939
+of 1,172). The flop clock pins are an estimate, because sign-off's table
+gives a flop's internal power as one figure, and the other standard-cell
+power is what is left.
 
 The project's own power script (``make power-ratio``), which leaves the
-macros out, read 24.82 mW of standard-cell power at full load on r16's
-netlist and extracted parasitics (release 1.1 in r13: 26.18 mW). Idle took
-4.7% of that and the two-term query 36.7% (r13: 5.4% and 37.8%), within
-the specification's 15% and 50%.
+macros out, read 24.78 mW of standard-cell power at full load on r18's
+netlist and extracted parasitics (r16: 24.82 mW). Idle took 4.5% of that
+and the two-term query 36.5% (r16: 4.7% and 36.7%), within the
+specification's 15% and 50%.
 
 Keep-outs
 =========
@@ -293,71 +316,116 @@ period is 937.5 ps in functional mode and 5 ns in scan shift. The block's
 tree includes its clock gates and the macros' clock pins.
 
 The port budgets count from the mean clock arrival at the registers behind
-the ports (838 port registers in r16, 840 in r13), so the chip's tree must
-be balanced to that arrival and not to the ``clk`` pin. The timing models
-give the whole tree's insertion from the ``clk`` pin as
-min_clock_tree_path and max_clock_tree_path arcs.
+the ports (the port registers), so the chip's tree must be balanced to
+that arrival and not to the ``clk`` pin. The timing models give the whole
+tree's insertion from the ``clk`` pin as min_clock_tree_path and
+max_clock_tree_path arcs.
 
-.. list-table:: Clock arrival, r16
+.. list-table:: Clock arrival
    :header-rows: 1
 
    * - Corner
-     - Mean arrival at the port registers
-     - Port skew (limit 46.9 ps)
-     - Model insertion, rising edge, min to max
+     - Figure
+     - r18
+     - r16
    * - SS
+     - mean arrival at the port registers
+     - 393.7 ps
      - 400.8 ps
-     - 28.4 ps
+   * - SS
+     - port skew (limit 46.9 ps)
+     - 36.3 ps, ``u_heap.candidate[149]_reg`` early
+     - 28.4 ps, ``u_heap.candidate[261]_reg`` early
+   * - SS
+     - model insertion, rising edge, min to max
+     - 284.6 to 438.9 ps
      - 282.6 to 442.0 ps
+   * - SS
+     - arrival added to the -max budgets
+     - 420.1 ps (``u_cmd.g_slot[1].term_bound[11]_reg``)
+     - 430.2 ps
+       (``g_lane[7].u_lane.u_divider.g_stage[2].g_carry.divisor_q[1]_reg``)
    * - TT
+     - mean arrival at the port registers
+     - 289.0 ps
      - 294.2 ps
-     - 20.0 ps
+   * - TT
+     - port skew (limit 46.9 ps)
+     - 26.7 ps, ``u_heap.candidate[149]_reg`` early
+     - 20.0 ps, ``u_heap.candidate[261]_reg`` early
+   * - TT
+     - model insertion, rising edge, min to max
+     - 209.5 to 324.5 ps
      - 207.8 to 326.1 ps
    * - FF
+     - mean arrival at the port registers
+     - 229.6 ps
      - 233.5 ps
-     - 15.0 ps
+   * - FF
+     - port skew (limit 46.9 ps)
+     - 21.0 ps, ``u_heap.candidate[149]_reg`` early
+     - 15.0 ps, ``u_heap.candidate[261]_reg`` early
+   * - FF
+     - model insertion, rising edge, min to max
+     - 166.3 to 258.7 ps
      - 164.9 to 259.6 ps
+   * - FF
+     - arrival added to the -min budgets
+     - 215.1 ps (``u_cmd.g_slot[1].term_bound[11]_reg``)
+     - 217.3 ps
+       (``g_lane[7].u_lane.u_divider.g_stage[2].g_carry.divisor_q[1]_reg``)
+   * - all
+     - port registers
+     - 837
+     - 838
 
 The arrival and port skew are sign-off's figures in functional mode, port
-skew being the largest distance of a port register from the mean. In r16
-that register is ``u_heap.candidate[261]_reg``, early at every corner. The
-model's insertion covers every register and macro with the block's own
-derates.
+skew being the largest distance of a port register from the mean, and the
+table names that register. The arrivals added to the budgets are those of
+the register nearest the mean, as the hand-off SDC gives them (section Port
+timing). The model's insertion covers every register and macro with the
+block's own derates. Sign-off at ``bse_eco2`` in r19e (release 1.4) gives
+r18's mean arrivals and port registers, and a port skew of 36.2 ps at SS
+where r18 has 36.3 ps (TT and FF as r18).
 
 The own clock tree check (``make check-clock-tree``) reads every flop's
-clock at SS on extracted parasitics. In r16 the flops arrive from 357.0 to
-453.2 ps, mean 400.8 ps.
+clock at SS on extracted parasitics. On 1.4's database in r19e it gave
+r18's figures.
 
 .. list-table:: Clock tree at SS, own check
    :header-rows: 1
 
    * - Figure
      - Plan's budget
+     - r18
      - r16
-     - r13
    * - skew over the flops
      - 100 ps
-     - 96.2 ps
-     - 99.2 ps
+     - 99.2 ps (7,323 flops from 350.7 to 449.9 ps, mean 393.7 ps)
+     - 96.2 ps (7,323 flops from 357.0 to 453.2 ps, mean 400.8 ps)
    * - insertion at the latest flop
      - 500 ps
-     - 453.2 ps (lane 3's divider)
-     - 464.7 ps (lane 1's divider)
+     - 449.9 ps
+       (``g_lane[3].u_lane.u_divider.g_stage[5].g_carry.divisor_q[16]_reg``)
+     - 453.2 ps
+       (``g_lane[3].u_lane.u_divider.g_stage[5].g_carry.divisor_q[15]_reg``)
 
 The tree stage delays the clocks of some gated register groups on purpose
 (gate skew, see the plan's Clocking section). It does so in three rounds:
-after the tree is built, after setup repair, and after hold repair. In r16
-it delayed 10 groups in all (8, none and 2 in the three rounds), each by at
-most three BUFx2. The third round took the merge's P registers' gate two
-buffers later. The rounds are bounded so that no delayed register arrives
-after 495 ps at SS on the placement estimate, and no port register more
-than 30 ps after the registers' mean.
+after the tree is built, after setup repair, and after hold repair. In r18
+it delayed 12 groups in all (11, none and 1 in the three rounds; r16: 8,
+none and 2), each by at most three buffers. The third round took the
+merge's P registers' gate two buffers later, as in r16. The rounds are
+bounded so that no delayed register arrives after 495 ps at SS on the
+placement estimate nor more than 88 ps after the earliest register (476.5 ps
+in r18), and no port register more than 30 ps after the registers' mean.
 
 The 16 bank clock gates, one on each register-file clock pin (``rclk`` and
 ``wclk`` of the eight heap banks), are placed beside their macros. Their
 clock is tapped from the register tree about 110 ps ahead of the
-registers' mean at SS (the gate's delay and its wire), so in r16 the bank
-pins arrive 9.0 to 23.7 ps before the mean on the tree stage's estimate.
+registers' mean at SS (the gate's delay and its wire), so in r18 the bank
+read pins arrive 1.0 to 15.8 ps before the mean on the tree stage's
+estimate (r16: 9.0 to 23.7 ps).
 They are part of the block's tree and need nothing from the chip.
 
 Reset
@@ -384,11 +452,9 @@ BUFx2_ASAP7_75t_L (BUFx4_ASAP7_75t_L on ``clk``) and loads as 4 fF.
 
 Each budget is an external delay counted from the mean clock arrival at the
 port registers. The hand-off SDC writes the budgets as numbers by adding the
-arrival at the register nearest the mean
-(``g_lane[7].u_lane.u_divider.g_stage[2].g_carry.divisor_q[1]_reg`` in
-r16), late at SS (430.2 ps) for the -max figures and early at FF
-(217.3 ps) for the -min figures. The -max figures therefore hold at SS and
-the -min figures at FF only.
+arrival at the register nearest the mean, late at SS for the -max figures
+and early at FF for the -min figures (table Clock arrival). The -max
+figures therefore hold at SS and the -min figures at FF only.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -396,26 +462,36 @@ the -min figures at FF only.
    * - Ports
      - Mode
      - External delay
+     - Input delay in the r18 SDC, max / min
+     - Output delay in the r18 SDC, max / min
      - Input delay in the r16 SDC, max / min
      - Output delay in the r16 SDC, max / min
    * - ``post_*``
      - func
      - 375 ps
+     - 795.1 / 215.1 ps
+     - -45.1 / -215.1 ps
      - 805.2 / 217.3 ps
      - -55.2 / -217.3 ps
    * - ``cmd_*``, ``res_*``
      - func
      - 470 ps
+     - 890.1 / 215.1 ps
+     - 49.9 / -215.1 ps
      - 900.2 / 217.3 ps
      - 39.8 / -217.3 ps
    * - ``rst_n``, ``scan_*``
      - func
      - half the period
+     - 888.8 / 215.1 ps
+     - 48.7 / -215.1 ps
      - 899.0 / 217.3 ps
      - 38.5 / -217.3 ps
    * - every port
      - shift
      - 40% of 5 ns
+     - 2,420.1 / 215.1 ps
+     - 1,579.9 / -215.1 ps
      - 2,430.2 / 217.3 ps
      - 1,569.8 / -217.3 ps
 
@@ -428,30 +504,21 @@ inverts the shifted data, and the chip's test program must count one
 inversion per flop. ``scan_en`` is also the test enable of every clock
 gate, so every flop shifts.
 
-Release 1.2 has 7,323 scan flops (1.1: 7,322), so chain 2 now holds 916
-flops and its data comes out as shifted in.
+Releases 1.2 and 1.3 have 7,323 scan flops (1.1: 7,322), so chain 2 holds
+916 flops and its data comes out as shifted in. The 144 spare flops of 1.3
+are on no chain. The scan chain check on 1.4's database in r19e gave the
+same chains as r18.
 
-.. list-table:: Scan chains, r16 (release 1.2) and r13 (releases 1.0.1 and 1.1)
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chain
-     - Flops in r16
-     - Data at ``scan_out`` in r16
-     - Flops in r13
-     - Data at ``scan_out`` in r13
-   * - 0 and 1
+     - Flops in r18 and r16
+     - Data at ``scan_out`` in r18 and r16
+   * - 0 to 2
      - 916
      - as shifted in
-     - 916
-     - as shifted in
-   * - 2
-     - 916
-     - as shifted in
-     - 915
-     - inverted
    * - 3 to 7
-     - 915
-     - inverted
      - 915
      - inverted
 
@@ -534,14 +601,36 @@ Hand-off views
 takes them as they stand and does not rerun the flow.
 ``make views-readback`` reads every view back and writes the sizes and the
 readers' lines to ``readback.txt`` in the same folder. None of the views is
-committed. For release 1.2 both commands were run on r16's final
-database, and the readback passed with these lines::
+committed. For release 1.3 both commands were run on r18's final
+database, and the readback passed (release 1.2's r16 beside it).
 
-   readback: netlist bse with 496 ports and 61494 cells
-   readback: func setup 18.4 ps at SS, hold 8.5 ps at FF
-   readback: shift setup 2611.1 ps at SS, hold 16.8 ps at FF
-   readback: gds matches the abstract's 108.810 x 152.280 um
-   views_readback PASS
+.. list-table:: Views readback
+   :header-rows: 1
+
+   * - View
+     - r18
+     - r16
+   * - abstract
+     - 108.810 x 152.280 um, 496 signal pins, VDD on 19 and VSS on 20 M7 shapes
+     - 108.810 x 152.280 um, 496 signal pins, VDD on 19 and VSS on 20 M7 shapes
+   * - timing models
+     - 496 signal ports at each corner
+     - 496 signal ports at each corner
+   * - netlist
+     - 496 ports, 62,962 cells
+     - 496 ports, 61,494 cells
+   * - ``bse_func.sdc`` on the SPEF
+     - setup 16.2 ps at SS, hold 8.5 ps at FF
+     - setup 18.4 ps at SS, hold 8.5 ps at FF
+   * - ``bse_shift.sdc`` on the SPEF
+     - setup 2,552.3 ps at SS, hold 18.1 ps at FF
+     - setup 2,611.1 ps at SS, hold 16.8 ps at FF
+   * - GDS
+     - 38 layers, outline 108.810 x 152.280 um as the abstract's
+     - 38 layers, outline 108.810 x 152.280 um as the abstract's
+   * - result
+     - views_readback PASS
+     - views_readback PASS
 
 Both commands were also run on the r13 database (and before on r10's), and
 the readback passed (sizes in ``runs/r13_release.rst``). For release 1.1,
@@ -584,10 +673,11 @@ are also written with these settings:
   write_timing_model lists them.
 
 The worst arcs of the models follow, with clock-to-output at the SDC's load.
-After a new run the table is rewritten by
-``python3 scripts/liberty_arcs.py build/bse/views --run NAME --doc doc/integration.rst``.
+``scripts/integration_tables.py`` rewrites this table with the others, and
+``python3 scripts/liberty_arcs.py build/bse/views --run NAME --doc doc/integration.rst``
+rewrites it alone.
 
-.. list-table:: Timing model arcs, run r16
+.. list-table:: Timing model arcs, run r18
    :header-rows: 1
 
    * - Corner
@@ -598,64 +688,67 @@ After a new run the table is rewritten by
      - Shortest clock to output at 4 fF
    * - SS
      - functional
-     - -11.6 ps (``post_valid[4]``)
-     - 269.0 ps (``post_doc[127]``)
-     - 575.3 ps (``post_ready[5]``)
-     - 509.2 ps (``res_data[15]``)
+     - 20.0 ps (``post_valid[4]``)
+     - 261.6 ps (``res_ready``)
+     - 692.9 ps (``res_last``)
+     - 475.3 ps (``res_data[21]``)
    * - SS
      - scan
-     - 1100.3 ps (``scan_en``)
-     - 407.2 ps (``scan_en``)
-     - 652.2 ps (``scan_out[6]``)
-     - 558.5 ps (``scan_out[0]``)
+     - 1069.5 ps (``scan_en``)
+     - 395.0 ps (``scan_en``)
+     - 640.8 ps (``scan_out[7]``)
+     - 524.6 ps (``scan_out[0]``)
    * - TT
      - functional
-     - -24.7 ps (``post_valid[4]``)
-     - 202.0 ps (``rst_n``)
-     - 419.1 ps (``post_ready[5]``)
-     - 371.1 ps (``res_data[15]``)
+     - -3.2 ps (``post_valid[4]``)
+     - 202.0 ps (``res_ready``)
+     - 491.0 ps (``res_last``)
+     - 346.9 ps (``res_data[21]``)
    * - TT
      - scan
-     - 818.9 ps (``scan_en``)
-     - 302.8 ps (``scan_en``)
-     - 479.6 ps (``scan_out[6]``)
-     - 406.6 ps (``scan_out[0]``)
+     - 792.9 ps (``scan_en``)
+     - 293.1 ps (``scan_en``)
+     - 472.4 ps (``scan_out[7]``)
+     - 381.6 ps (``scan_out[0]``)
    * - FF
      - functional
-     - -28.1 ps (``post_valid[4]``)
-     - 168.7 ps (``res_ready``)
-     - 330.0 ps (``post_ready[5]``)
-     - 291.2 ps (``res_data[15]``)
+     - -12.3 ps (``post_valid[4]``)
+     - 166.2 ps (``res_ready``)
+     - 377.9 ps (``res_last``)
+     - 272.6 ps (``res_data[21]``)
    * - FF
      - scan
-     - 670.3 ps (``scan_en``)
-     - 243.9 ps (``scan_en``)
-     - 380.2 ps (``scan_out[6]``)
-     - 317.6 ps (``scan_out[0]``)
+     - 644.4 ps (``scan_en``)
+     - 230.7 ps (``scan_en``)
+     - 375.8 ps (``scan_out[7]``)
+     - 298.1 ps (``scan_out[0]``)
 
 Open items
 ==========
 
-- Setup at SS has 18.4 ps of margin inside the block in r16, into the
-  merge's P registers (``u_merge.p_bound_sum[13]_reg/D``), and hold at FF
-  8.5 ps, from ``u_merge.ended[6]_reg`` into ``post_ready[6]_reg/D``
-  (release 1.1 in r13: 0.5 and 2.1 ps). Both are above release 1.2's
-  hand-off margin of 5 ps. Flat timing at the chip can read either a few
-  picoseconds worse than the block alone.
+- Setup at SS has 16.2 ps of margin inside the block in r18, from the read
+  data of heap level 8's even bank into the write data of level 7's odd
+  bank (``u_heap.g_rf_level[7].u_level.u_odd.g_64x64.u_macro/wdata_in[12]``),
+  and hold at FF 8.5 ps, from ``u_sum.candidate[45]_reg`` into
+  ``u_sum.g_entry[11].key_q[45]_reg/D`` (release 1.2 in r16: 18.4 and
+  8.5 ps). Sign-off at ``bse_eco2`` in r19e (release 1.4) reads the same
+  paths and figures. Both are above the hand-off margin of 5 ps. Flat
+  timing at the chip can read either a few picoseconds worse than the block
+  alone.
 - The register files and the length table have a typical view only, so the
   macro paths in the models and the power behind the IR drop are
   estimates.
 - The hand-off SDC holds the arrival of one corner in each figure. Read
   with the r05 views at SS, its -min budgets gave -142.4 ps of hold at the
   inputs in functional mode, where sign-off read +4.9 ps; this was not
-  measured again on r07, r09, r10, r13 or r16. Hold from this SDC is valid
-  at FF only.
+  measured again on r07, r09, r10, r13, r16 or r18. Hold from this SDC is
+  valid at FF only.
 - OpenSTA passes no rising edge through a clock gate whose SE pin is held
   at 1, so the shift SDC read there leaves every register behind a gate
-  untimed. Read with the r16 views, shift hold at FF was +16.8 ps, where
+  untimed. Read with the r18 views, shift hold at FF was +18.1 ps, where
   functional hold from the same views was +8.5 ps and sign-off, which
-  times those registers, read +8.5 ps in shift mode too (1.0.1's views in
-  r13: +1.1 ps, sign-off +0.4 ps). Chip-level shift timing in OpenSTA has
+  times those registers, read +8.5 ps in shift mode too (1.2's views in
+  r16: +16.8 ps, sign-off +8.5 ps). Chip-level shift timing in OpenSTA has
   the same gap.
 - Abutment and keep-outs beside the outline have not been checked at the
   chip level.

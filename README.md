@@ -288,8 +288,9 @@ The hand-off views of 1.0.1 (r13, `make views views-readback`) and of 1.1
 passing (sizes in `runs/r13_release.rst`). Those of 1.2 were built the same
 way on r16's database, one OpenROAD session a corner, and read back
 (`runs/r16_release.rst`). The integration notes (`doc/integration.rst`)
-give r16's figures for 1.2, the change at the result port for 1.1 and
-where 1.2 differs from 1.1.
+give r18's figures for 1.3 with r16's for 1.2 beside them, what of 1.3
+holds for 1.4, the change at the result port for 1.1 and where each later
+release differs from the one before.
 
 Closed since r05: setup and hold at every corner, clock pin slew at TT, the
 router and deck markers, the GDS shapes, static IR drop, the structure
