@@ -4,8 +4,9 @@ r18 ECO 2: release 1.4 attempts on release 1.3
 
 Release 1.4 is ECO 2 (an OPEN with k = 0 opens the query with k = 511),
 made in metal on release 1.3's final database (run r18,
-``runs/r18_release.rst``). It was tried twice on that database in this
-session, and neither attempt is signed off.
+``runs/r18_release.rst``). It was tried three times on that database. The
+third attempt, r19e, is signed off at ``bse_eco2`` with every own check
+passing.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +29,11 @@ session, and neither attempt is signed off.
      - routed in two rounds; SIGNOFF FAIL at ``bse_eco2``: parasitics
        (``net8899`` open) and routing (one Min_Area piece on M3 of
        ``net8899``), 27 checks passed
+   * - r19e
+     - 073110c
+     - as r18e, at 6 threads
+     - routed in two rounds; SIGNOFF PASS at ``bse_eco2`` (29 checks
+       passed), every own check and fault case passing
 
 The edit
 ========
@@ -211,15 +217,168 @@ flop on a chain), scan shift (0 mismatches over 980 cycles), clock tree
 place and master) and its fault case. The rest of the list is given in
 the section below as far as it ran.
 
+r19e: sign-off at ``bse_eco2``
+===============================
+
+r19e is ``make eco2-signoff RECORD=1`` from a clean checkout at 073110c,
+whose ``build/bse`` links to r18's folder, with ``ECO2_START`` given by
+path, at 6 threads on 6 cores; it took 70.6 minutes from the patched copy
+to the last own check. The edit was the same as in r18 and r18e (section
+The edit). Routing took two rounds: round 1 routed all 27 changed nets in
+one piece with one router marker, on M2 at (68.107, 98.748) um beside
+``spare_41_or_1/A``, which freed ``spare_41_high`` and ``spare_41_low``;
+round 2 routed the 28 nets with no marker and a clean route check. Both
+kept M5 stubs (``net8899``, ``net8902``) stayed in place without a lone
+landing. The final stage read setup +16.2 ps at SS and hold +8.5 ps at FF
+on extracted parasitics, as in 1.3.
+
+::
+
+   PASS  parasitics   3 of 3 items passed, 300 s
+   PASS  slack        36 of 36 items passed, 310 s
+   PASS  frozen       13 of 13 items passed, 367 s
+   PASS  lvs          7 of 7 items passed, 499 s
+   PASS  equiv        6 of 6 items passed, 579 s
+   PASS  routing      5 of 5 items passed, 832 s
+   PASS  drc          3 of 3 items passed, 1303 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS bse_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Frozen and goal items at ``bse_eco2``, r19e
+   :header-rows: 1
+
+   * - item
+     - limit
+     - r19e
+   * - ports, pins, pin order, outline, clock tree, base layers
+     - no change
+     - 0 changes each
+   * - V4, M5, V5, M6, V6, M7, V7
+     - no change
+     - 0 changes each
+   * - cells added, removed, moved, resized
+     - none
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 625 (1% of the block's nets)
+     - 28
+   * - setup at SS, hold at FF
+     - at least +5 ps
+     - +16.2 ps, +8.5 ps
+   * - power at TT, sustained workload
+     - at most 46.0 mW
+     - 43.704 mW
+   * - die area
+     - at most 16,570 um2
+     - 16,570 um2
+   * - throughput
+     - at least 1 document a cycle
+     - 1
+
+The new wiring of the 23 nets that gained wire (``reports/route_wires.txt``)
+is 75.8 um on M2, 213.5 um on M3 and 86.9 um on M4, the longest being the
+zero detect's ``eco2_k_zero`` (12.3, 55.5 and 17.5 um). The route stage
+counted 631 shapes removed and 1,852 added on M1 to M4 and V1 to V3. The
+GDS comparison with r18's (``reports/masks_changed.txt``) finds changes on
+seven layers, every other layer identical:
+
+.. list-table:: Masks changed, r19e against r18
+   :header-rows: 1
+
+   * - layer
+     - polygons differing
+     - area added (um2)
+     - area removed (um2)
+   * - M1
+     - 26
+     - 0.0025
+     - 0.0020
+   * - V1
+     - 102
+     - 0.0181
+     - 0.0149
+   * - M2
+     - 169
+     - 1.2302
+     - 0.6639
+   * - V2
+     - 310
+     - 0.0732
+     - 0.0272
+   * - M3
+     - 250
+     - 3.6334
+     - 1.7329
+   * - V3
+     - 191
+     - 0.0730
+     - 0.0095
+   * - M4
+     - 95
+     - 2.1315
+     - 0.3899
+
+The changes lie in 16 DRC windows (column, row): 8,9, 6,10, 7,10, 8,10,
+5,11, 6,11, 7,11, 8,11, 7,12, 8,12, 7,13, 8,13, 7,14, 8,14, 7,15 and 8,15,
+the same as r18e's.
+
+Every own check of ``make eco2-signoff`` passed on r19e's database, and
+every fault case rejected its input: SLVT 14.8% (9,333 of 62,953 cells),
+gated share 99.4% (97.5% with the spare flops) with 16 of 16 bank gates,
+scan chains 8 of 915 to 916 flops with no spare flop on a chain, scan shift
+0 mismatches over 980 cycles, clock skew 99.2 ps and insertion 449.9 ps at
+SS, the spare check on the ECO's database (7 of 7 items, the 10 listed
+spares and the tie net as listed, farthest cell 13.07 um from a group), the
+masks comparison and its fault case, the ECO's edit, pre-route check and
+route check fault cases, four-state (0 of 1,500 cycles) on the patched
+RTL, and the power ratios on the ECO's netlist (24.78 mW at full load, idle
+4.5%, two-term 36.5%).
+
+DRC on the ECO's windows (r19e)
+===============================
+
+Sign-off's own draw at ``bse_eco2`` took 4 of the 16 ECO windows. Seeds 6,
+14 and 28, which drew most ECO windows on r18e's GDS (the draw depends on the
+wiring, which the ECO barely changes), were run on r19e's GDS with
+``scripts/drc_seeds.sh`` at ``bse_eco2``, each in its own folder. Together
+with the own draw they covered 99 of the 176 windows and all 16 ECO windows,
+with no marker beyond the stock rules (``runs/drc_windows_r19e.tsv``)::
+
+   build/signoff/bse_eco2: drc pass, 36 windows, 36 new, 36 of 176 covered, 0 markers
+   build/signoff/drc_seeds_bse_eco2/seed6: drc pass, 36 windows, 25 new, 61 of 176 covered, 0 markers
+   build/signoff/drc_seeds_bse_eco2/seed14: drc pass, 36 windows, 22 new, 83 of 176 covered, 0 markers
+   build/signoff/drc_seeds_bse_eco2/seed28: drc pass, 36 windows, 16 new, 99 of 176 covered, 0 markers
+   drc_coverage PASS: 16 of 16 ECO windows drawn in 4 runs
+
+The 9 windows over the east register files that no draw has reached on any
+GDS stay undrawn here too; none of them holds an ECO shape.
+
+Views of r19e
+=============
+
+``make eco2-views`` (ECO2_START given by path, 6 threads) wrote 1.4's
+views from r19e's final database into ``build/eco2/views``, one OpenROAD
+session a corner, in 12.9 minutes, and read them back; the fault case
+rejected an SDC with an unknown port::
+
+   readback: netlist bse with 496 ports and 62962 cells
+   readback: func setup 16.2 ps at SS, hold 8.5 ps at FF
+   readback: shift setup 2552.3 ps at SS, hold 17.9 ps at FF
+   readback: gds matches the abstract's 108.810 x 152.280 um
+   views_readback PASS
+
+The abstract and the three Liberty views have the same sizes as
+r18's (77,809 bytes of LEF), and the netlist, GDS and SPEF are larger by
+the ECO's wiring and connections.
+
 Open
 ====
 
-- Why the router ended the branch short of the 0.046 um M4 pad was not
-  found; the route stage now avoids such taps and checks every net for one
-  piece, and trial x3 passed sign-off's routing, parasitics and frozen
-  checks.
-- Release 1.4 needs a run of ``make eco2-signoff RECORD=1`` on r18's final
-  database with the route stage of this record's last commit, then DRC
-  seeds on its GDS, its views and its record.
-- DRC seeds on the ECO's GDS were started for r18e's GDS and stopped, since
-  that GDS is not a release; no window list is recorded.
+- Why the router ended a branch short of the 0.046 um M4 pad in r18e was
+  not found; the route stage now avoids such taps and checks every net for
+  one piece, and r19e routed with both kept M5 stubs clean.
+- r19e routed at 6 threads, where the release make routes at 8, so a make
+  at 8 threads may route the edit differently (the route stage's own
+  checks and sign-off judge whatever it gives).
+- The 9 windows over the east register files are undrawn on r19e's GDS as
+  on every earlier one.

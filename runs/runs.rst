@@ -323,3 +323,16 @@ area without taps and macros.
      - 0 from the router and at sign-off's routing check
      - 8,739
      - `r18 ECO 2 <r18_eco2.rst>`_
+   * - r19e
+     - 073110c
+     - ECO 2 on r18's final database, ``make eco2-signoff RECORD=1`` from a
+       clean checkout at 6 threads (SIGNOFF PASS at ``bse_eco2``, every own
+       check passed; 28 nets rerouted, masks M1 to M4 and V1 to V3); DRC
+       seeds 6, 14 and 28 drew all 16 ECO windows; views read back
+     - +16.2
+     - 0
+     - +17.2 at SS, +8.5 at FF
+     - not read
+     - 0 from the router and at sign-off
+     - 8,739
+     - `r18 ECO 2 <r18_eco2.rst>`_
