@@ -26,10 +26,11 @@ database, and no clock, scan chain or port. The sections Outline and
 layers, Pins, Supply, Keep-outs, Clock, Reset, Port timing and Test
 therefore describe 1.4 too, and the section Spare cells does except for
 the spares that the ECO uses. Its timing models and parasitics are its own.
-Where 1.4's figures were read from run r19e (ECO 2 on r18's database,
-sign-off at ``bse_eco2``), the sections below give them. 1.4's hand-off
-views are not yet built, so the port budgets, the readback and the timing
-model arcs are 1.3's only.
+Release 1.4 is run r19e (ECO 2 on r18's database, sign-off at
+``bse_eco2``, record ``runs/r18_eco2.rst``), and where its figures differ
+from 1.3's the sections below give them. Its hand-off SDCs are the same as
+1.3's, and its timing models differ from 1.3's by at most 0.3 ps (section
+Hand-off views).
 
 Release 1.0.1's and 1.1's figures are in run r13's record
 (``runs/r13_release.rst``), and release 1.0's in run r10's
@@ -62,7 +63,8 @@ Releases
        at the floorplan (section Spare cells); signed off in run r18
    * - 1.4
      - an OPEN with k 0 opens the query with k = 511, made in M1 to M4 on
-       1.3's routed database with spare cells (ECO 2); not yet signed off
+       1.3's routed database with spare cells (ECO 2); signed off in run
+       r19e on r18's database
 
 At the result port, 1.1 differs from 1.0 only in the burst length: 8 beats a
 burst, ``res_last`` on beat 8, up to 64 bursts a query, a query without
@@ -88,7 +90,7 @@ and routed anew around the spare groups, so its clock arrivals, port budgets,
 timing models and power are its own (sections below). Its scan chains have
 1.2's lengths and inversions (section Test).
 
-Release 1.4 is not yet signed off (``runs/r18_eco2.rst``). It differs
+Release 1.4 is signed off in run r19e (``runs/r18_eco2.rst``). It differs
 from 1.3 at the ports in one rule: an OPEN whose k field
 is 0 opens the query with k = 511, where 1.3 drops it as an error (interface
 specification, section OPEN). An OPEN with term mask 0 stays an error. A
@@ -631,6 +633,15 @@ database, and the readback passed (release 1.2's r16 beside it).
    * - result
      - views_readback PASS
      - views_readback PASS
+
+For release 1.4, ``make eco2-views`` wrote the same views of r19e's final
+database into ``build/eco2/views`` and read them back (views_readback
+PASS). Its abstract and SDCs are 1.3's, and its netlist has the same 62,962
+cells. Functional setup and hold read from its views are 1.3's (16.2 ps at
+SS, 8.5 ps at FF), and shift hold at FF is 17.9 ps. Its timing models
+differ from r18's only at ``res_ready`` (worst hold 0.2 to 0.3 ps larger
+at each corner) and ``res_last`` (longest clock to output 693.1 ps at SS,
+0.2 ps more).
 
 Both commands were also run on the r13 database (and before on r10's), and
 the readback passed (sizes in ``runs/r13_release.rst``). For release 1.1,

@@ -232,6 +232,9 @@ kept M5 stubs (``net8899``, ``net8902``) stayed in place without a lone
 landing. The final stage read setup +16.2 ps at SS and hold +8.5 ps at FF
 on extracted parasitics, as in 1.3.
 
+``runs/r19e_eco2_layout.png`` is r19e's routed layout with the spares
+that the edit uses and the ECO's nets marked.
+
 ::
 
    PASS  parasitics   3 of 3 items passed, 300 s

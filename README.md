@@ -16,7 +16,8 @@ the same (macros dark grey, unnamed combinational cells light grey); from
 r11 on the pins are in bit order, so later placements differ in detail.
 `runs/r18_route.png` shows the routed layout of r18 (release 1.3),
 `runs/r18_spares.png` its 72 spare groups and `runs/r18_congestion.png`
-its global route's use of each layer; `runs/r16_route.png` is release
+its global route's use of each layer, and `runs/r19e_eco2_layout.png` marks
+the cells and nets of ECO 2 (release 1.4) on it; `runs/r16_route.png` is release
 1.2's routed layout and `runs/r16_bank_gates.png` its 16 bank clock
 gates; `runs/r13_route.png` is release 1.0.1's routed layout and
 `runs/r13_eco1_layout.png` the cells that ECO 1 added and removed (release
@@ -31,6 +32,7 @@ gates; `runs/r13_route.png` is release 1.0.1's routed layout and
 | 1.1 | ECO 1, result bursts of 64 bytes, as a functional ECO on 1.0.1's routed database | c886c18 | r13 (ECO part) | SIGNOFF PASS at `bse_eco1`, every own check passing on the ECO's database |
 | 1.2 | power recovery: 1.1's function implemented again with a clock gate on each register-file bank pin, BUFx8 for most of the tree's inner buffers and the merge's bound sums formed ahead of the pop | 1c01ce8 | r16 | SIGNOFF PASS at `bse`, the power goal met (43.75 mW, at most 46.0), every own check passing |
 | 1.3 | 1.2's RTL implemented again with 72 spare-cell groups placed at the floorplan | 35725dc | r18 | SIGNOFF PASS at `bse` with sign-off's lock check, the power goal met (43.70 mW), every own check passing |
+| 1.4 | ECO 2: an OPEN with k = 0 opens the query with k = 511, made in M1 to M4 with 1.3's spare cells on 1.3's routed database | 073110c | r19e (on r18's database) | SIGNOFF PASS at `bse_eco2`, every own check passing on the ECO's database |
 
 ## Status
 
@@ -47,24 +49,31 @@ FF, and every own check and fault case passes: the spare check (72 groups,
 and read back on r18's database.
 
 Release 1.4 (ECO 2, an OPEN with k = 0 opens the whole heap, plan section
-ECO 2) is not signed off (`runs/r18_eco2.rst`). The ECO part of r18's
-make failed in routing: a marker at a spare's pin access between the
-group's own tie wires on M2 was turned into an obstruction each round,
-which blocked that access further (1, 1, 4 and 21 markers in four rounds).
-With held nets beside such a marker freed and routed again (a467f8a), a
-second make on r18's final database (r18e) routed the edit in two rounds
-and sign-off at `bse_eco2` passed frozen (M5 to M7 and V4 to V7 unchanged),
-equivalence with the patched synthesis, slack (+16.2 ps, +8.5 ps) and the
-goals (0 cells added, removed, moved or resized, 28 nets rerouted of at
-most 625), and failed two checks on one net: `net8899` is open (its new
-branch ends 0.025 um short of its tap on M4) and keeps a lone M3 via
-landing under the M4/M5 stub that stays so that M5 is unchanged. The route
-stage now checks every rerouted net for one piece with its pins (0883501),
-prunes such a via with its landing and takes taps on segments of at least
-0.2 um (7a94675). On a copy of r18's ECO netlist (trial x3) all 28 nets
-then routed in one piece with no marker, and sign-off at `bse_eco2` passed
-routing, parasitics and frozen on it; the full sign-off of 1.4 is the
-next run.
+ECO 2) is signed off. It is run r19e (`runs/r18_eco2.rst`): `make
+eco2-signoff RECORD=1` from a clean checkout at 073110c on r18's final
+database (`build/bse` linked to r18's folder, `ECO2_START` given by path),
+at 6 threads. Sign-off gives SIGNOFF PASS at `bse_eco2` (29 checks
+passed), with frozen (ports, pins, pin order, outline, clock tree, base
+layers, and V4 to V7 and M5 to M7 unchanged), equivalence with the patched
+synthesis, and the ECO's goals (0 cells added, removed, moved or resized,
+28 nets rerouted of at most 625, setup +16.2 ps at SS, hold +8.5 ps at FF,
+power 43.70 mW). Every own check on the ECO's database and every fault
+case passed. The edit takes 10 spares (one BUFx4 for the zero detect and
+nine OR2x2 into the `k` registers) and one tie net; the masks changed are
+M1, V1, M2, V2, M3, V3 and M4, in 16 DRC windows, which sign-off's draw and
+seeds 6, 14 and 28 covered with no marker beyond the stock rules. 1.4's
+views were built and read back.
+
+Release 1.4 did not come from release 1.3's own `make signoff RECORD=1`:
+the ECO part of r18 failed in routing (a marker at a spare's pin access
+between the group's own tie wires, made an obstruction each round; 1, 1, 4
+and 21 markers in four rounds). The route stage then frees held nets
+beside such a marker (a467f8a), checks every rerouted net for one piece
+with its pins (0883501), prunes a via with its landing under a kept M5
+stub and takes taps on segments of at least 0.2 um (7a94675). A second
+make on r18's database at a467f8a (r18e) routed but failed sign-off on one
+open net (`net8899`, a branch ending 0.025 um short of a small M4 tap) and
+one lone M3 via landing; r19e, the third, passed.
 
 Release 1.2 (power recovery, plan section Release 1.2) is signed off. It
 is run r16 (`runs/r16_release.rst`): one `make signoff RECORD=1` from a
@@ -91,7 +100,7 @@ missed setup by 11.3 ps on the merge's `p_len`; run r15, a release attempt,
 was stopped at global route when its third gate skew round passed the P
 gate by (`runs/r16_release.rst`).
 
-Signed off: releases 1.0, 1.0.1, 1.1, 1.2 and 1.3. Release 1.1 (ECO 1) is the
+Signed off: releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.4. Release 1.1 (ECO 1) is the
 ECO part of the same run as 1.0.1, signed off at `bse_eco1` (section ECO 1
 below). Release 1.0.1 (r10's RTL with the pins of every bus in bit order)
 is run r13 (`runs/r13_release.rst`), signed off the same way as 1.2, with
@@ -114,7 +123,7 @@ neither a larger buffer nor the repair's estimate could mend, and a fanout
 bound in the repair cost 9 to 39 ps of setup. In r13 the two halves of
 that net reach 73.1 and 58.4 ps, and the block's worst slew is 252.9 ps.
 
-Figures in this README are r18's (release 1.3, commit 35725dc) unless they name another run; r16's (release 1.2) come from 1c01ce8, r17's from aca9fd3, r18e's (ECO 2 on r18) from a467f8a and trial x3's from 7a94675. Release 1.3 is rebuilt by `make signoff` at 35725dc, and release 1.2 by `make signoff` at 1c01ce8.
+Figures in this README are r18's (release 1.3, commit 35725dc) unless they name another run; r19e's (release 1.4, ECO 2 on r18's database) come from 073110c, r16's (release 1.2) from 1c01ce8, r17's from aca9fd3, r18e's from a467f8a and trial x3's from 7a94675. Release 1.3 is rebuilt by `make signoff` at 35725dc (whose ECO part fails in routing), release 1.4 by `make eco2-signoff ECO2_START=PATH` at 073110c on 1.3's final database, and release 1.2 by `make signoff` at 1c01ce8.
 
 The frozen outline is 108.810 x 152.280 um (16,569.6 um2), with a core of
 106.650 x 150.120 um (16,010.3 um2). After freeze the RTL changed with a
@@ -161,11 +170,8 @@ Release 1.3, run r18, with release 1.2's (r16) in brackets where it differs (1.0
 
 Open:
 
-- Release 1.4: not signed off (see Status). Open: `make eco2-signoff
-  RECORD=1` on r18's final database at 7a94675 or later (with
-  `ECO2_START` given by path, so that make does not rebuild 1.3), DRC
-  seeds on its GDS until every window with an ECO shape is drawn
-  (`make eco2-drc-seeds`), its views (`make eco2-views`) and its record.
+- Release 1.4 comes from a make of its own on 1.3's database (r19e), not
+  from 1.3's `make signoff RECORD=1`, whose ECO part failed in routing.
   Why the router ended a branch 0.025 um short of a small M4 tap in r18e
   was not found; the route stage avoids such taps and checks for opens.
 - ECO 2: where a changed net's stub to a pin that it no longer drives rises
@@ -209,6 +215,41 @@ Open:
   seeds 1 to 4 covered 110 windows with no violation
   (`runs/drc_windows_r18.tsv`), again without those nine. DRC coverage is open until every window has been
   drawn.
+
+## ECO 2 (release 1.4)
+
+Release 1.4 changes one rule at the command port: an OPEN whose k field is
+0 opens the query with k = 511, where 1.3 drops it as an error (interface
+specification, section OPEN). As for ECO 1, `rtl/`, `tb/` and the scripts
+stay at 1.3's, and `eco/` holds the patches of the RTL, the model and the
+testbench, which make applies to a copy in `build/eco2/src`. The edit on
+1.3's netlist (plan, section ECO 2) moves the k-nonzero input of the OPEN
+check to a tie-high net and gives each of the nine `k` registers the OR of
+its field bit and the zero detect, on spare cells; it is wired in M1 to M4
+only.
+
+Release 1.4, run r19e (level `bse_eco2`; the limits are `bse`'s), with 1.3's (r18) in brackets where it differs:
+
+| Target | Limit | Measured (r19e, `bse_eco2`) | Source |
+|---|---|---|---|
+| Cells added, removed, moved, resized | none | 0, 0, 0, 0 | sign-off goals, frozen |
+| Nets rerouted | at most 1% of the block's nets (625) | 28 | sign-off goals |
+| Ports, pins, pin order, outline, clock tree, base layers | as 1.3 | 0 changes | sign-off frozen |
+| V4 to V7 and M5 to M7 | as 1.3 | 0 changes | sign-off frozen |
+| Equivalence with the patched synthesis | equivalent | equivalent | sign-off equiv |
+| Setup at SS, TT, FF | slack >= 0, and +5 ps | +16.2 ps, +154.7 ps, +208.1 ps in func | sign-off slack, goals |
+| Hold at SS, TT, FF | slack >= 0, and +5 ps | +17.2 ps, +13.5 ps, +8.5 ps | sign-off slack, goals |
+| Power at TT, sustained workload | at most 46.0 mW | 43.70 mW | sign-off goals |
+| Routing, DRC, GDS | no marker beyond a stock block's | 0 router markers; 0 deck violations beyond the stock block's in sign-off's 36 windows and seeds 6, 14 and 28, which drew all 16 windows with an ECO shape; 0 shapes missing | sign-off routing, drc, lvs; `scripts/drc_seeds.sh` |
+| Masks changed | M1 to M4 and V1 to V3 only | M1, V1, M2, V2, M3, V3, M4 | `make eco2-masks` |
+| Spares used | from 1.3's groups, with their loads in view | `spare_62_buf_0` (BUFx4) for the zero detect, nine OR2x2 into `k[0..8]_reg/D`, tie net `spare_61_low` | `make check-spares-eco2` |
+| Spare groups after the ECO | every unused spare tied, open and in place | 7 of 7 items, farthest cell 13.07 um from a group | `make check-spares-eco2` |
+| SLVT share, gated share | 25%, 90% | 14.8%, 99.4% (97.5% with the spare flops) | own checks on `build/eco2` |
+| Scan chains, shift | eight balanced, no mismatch | 8 of 915 to 916, 0 mismatches | own checks on `build/eco2` |
+| Clock skew and insertion at SS | 100 ps, 500 ps | 99.2 ps, 449.9 ps | `make check-clock-tree BUILD=build/eco2` |
+| Standard-cell power at full load; idle and two-term shares | 24.9 mW; 15%, 50% | 24.78 mW; 4.5%, 36.5% | power ratios on the ECO's netlist |
+| No unknown control output after reset | none | 0 of 1,500 cycles on the patched RTL | four-state check in the copy |
+| Coverage, mutants | 90%; sign-off's bars | 100% lines, 99.4% branches on the patched RTL; 28 of 30, 17 of 20 in control logic | sign-off coverage, mutants |
 
 ## ECO 1 (release 1.1)
 
