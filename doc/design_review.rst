@@ -265,7 +265,7 @@ the metal-only ECO 2) gave SC-1 to SC-5 and the lesser points below them. Bench 
      - ``+test=k_zero`` of the patched bench (a k = 0 query after one with
        other idf and bounds returns 511 entries scored with its own); the
        patched bench fails on 1.3's RTL (``make eco2-test-fault``);
-       sign-off's equiv at ``bse_eco2``
+       sign-off's equiv at ``bse_eco2`` (passed in release 1.4's run r19e)
    * - SC-2
      - Rerouting a changed net in full moves its M5 and M6 shapes: the k
        registers' D nets also feed the slot registers, and three of them
@@ -276,7 +276,8 @@ the metal-only ECO 2) gave SC-1 to SC-5 and the lesser points below them. Bench 
        every touched net with a shape on M5 to M7 before routing.
      - sign-off's frozen check at ``bse_eco2`` with M5 to M7 and their vias
        held; ``make eco2-masks`` (the layers whose shapes changed, with its
-       fault case)
+       fault case); in r19e frozen passed and the masks changed were M1 to
+       M4 and V1 to V3
    * - SC-3
      - Spares inserted after global placement displace their neighbours,
        and the tree, hold and timing repair run again on a new placement.
@@ -311,7 +312,8 @@ the metal-only ECO 2) gave SC-1 to SC-5 and the lesser points below them. Bench 
        eco2-check-fault``: the group's HB2xp67 driving the zero detect
        gave 386.8 to 389.7 ps at the OR2 inputs on r17's ECO and was
        rejected);
-       sign-off's electrical and slack at ``bse_eco2``
+       sign-off's electrical and slack at ``bse_eco2`` (passed in r19e,
+       worst slew on the ECO's nets 164.7 ps before routing)
    * - SC-L
      - Lesser points: a group is about 6.5 x 0.27 um, so 63 groups take
        about 120 um2; each heap channel needs a group or the 15 um distance
