@@ -323,6 +323,19 @@ area without taps and macros.
      - 0 from the router and at sign-off's routing check
      - 8,739
      - `r18 ECO 2 <r18_eco2.rst>`_
+   * - r19
+     - 073110c
+     - release run, ``make signoff RECORD=1`` from a clean checkout at 8
+       threads beside the lock; stopped in detailed routing when its
+       machine's session ended, so it has no record (synthesis to global
+       route gave r18's files byte for byte)
+     - +14.1 at global route
+     - 0
+     - +10.4 at FF, global route
+     - 0 at global route
+     - not reached
+     - not recorded
+     - none
    * - r19e
      - 073110c
      - ECO 2 on r18's final database, ``make eco2-signoff RECORD=1`` from a
