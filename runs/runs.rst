@@ -349,3 +349,18 @@ area without taps and macros.
      - 0 from the router and at sign-off
      - 8,739
      - `r18 ECO 2 <r18_eco2.rst>`_
+   * - r20
+     - c851cfc
+     - releases 1.3 and 1.4: one ``make signoff RECORD=1`` from a clean
+       checkout beside the lock at 8 threads (SIGNOFF PASS at ``bse``, 28
+       checks, power 43.70 mW; then ECO 2 on its final database, SIGNOFF
+       PASS at ``bse_eco2``, 29 checks, 28 nets rerouted); every own check
+       passed on both databases; views of both read back; DRC seeds 1 to 4
+       on 1.3's GDS and 6, 14, 28 on 1.4's (all 16 ECO windows drawn)
+     - +16.2
+     - 0
+     - +17.2 at SS, +8.5 at FF
+     - 0 at global route
+     - 0 from the router and at sign-off, both levels
+     - 8,739
+     - `r20 <r20_release.rst>`_

@@ -16,7 +16,7 @@ bse,excepted_endpoints,0
 bse,exceptions,1
 bse,hold_slack_ns,0.008496
 bse,period_ns,0.9375
-bse,power_mw,43.7038
+bse,power_mw,43.7041
 bse,setup_slack_ns,0.016196
 bse,synth_cells,49285
 bse,timed_endpoints,30774
@@ -60,7 +60,7 @@ bse_eco2,excepted_endpoints,0
 bse_eco2,exceptions,1
 bse_eco2,hold_slack_ns,0.008497
 bse_eco2,period_ns,0.9375
-bse_eco2,power_mw,43.7041
+bse_eco2,power_mw,43.7044
 bse_eco2,setup_slack_ns,0.016196
 bse_eco2,synth_cells,49139
 bse_eco2,timed_endpoints,30774
