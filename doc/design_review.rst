@@ -265,7 +265,8 @@ the metal-only ECO 2) gave SC-1 to SC-5 and the lesser points below them. Bench 
      - ``+test=k_zero`` of the patched bench (a k = 0 query after one with
        other idf and bounds returns 511 entries scored with its own); the
        patched bench fails on 1.3's RTL (``make eco2-test-fault``);
-       sign-off's equiv at ``bse_eco2`` (passed in release 1.4's run r19e)
+       sign-off's equiv at ``bse_eco2`` (passed in release 1.4's run r20, as
+       in r19e)
    * - SC-2
      - Rerouting a changed net in full moves its M5 and M6 shapes: the k
        registers' D nets also feed the slot registers, and three of them
@@ -276,8 +277,8 @@ the metal-only ECO 2) gave SC-1 to SC-5 and the lesser points below them. Bench 
        every touched net with a shape on M5 to M7 before routing.
      - sign-off's frozen check at ``bse_eco2`` with M5 to M7 and their vias
        held; ``make eco2-masks`` (the layers whose shapes changed, with its
-       fault case); in r19e frozen passed and the masks changed were M1 to
-       M4 and V1 to V3
+       fault case); in r20 (and r19e) frozen passed and the masks changed
+       were M1 to M4 and V1 to V3
    * - SC-3
      - Spares inserted after global placement displace their neighbours,
        and the tree, hold and timing repair run again on a new placement.
@@ -288,7 +289,7 @@ the metal-only ECO 2) gave SC-1 to SC-5 and the lesser points below them. Bench 
        and standard-cell power at full load is read at the tree stage on
        placement parasitics; a run above 24.2 mW stops before routing.
      - ``make cts-power`` in the flow (24.11 mW in run r17, 24.10 mW in
-       release 1.3's run r18)
+       r18 and in release 1.3's run r20)
    * - SC-4
      - A spare DFFHQNx1 has no scan input, so a used one sits outside every
        chain, which the floorplan check rejects, and a clock pin tied to a
@@ -312,7 +313,7 @@ the metal-only ECO 2) gave SC-1 to SC-5 and the lesser points below them. Bench 
        eco2-check-fault``: the group's HB2xp67 driving the zero detect
        gave 386.8 to 389.7 ps at the OR2 inputs on r17's ECO and was
        rejected);
-       sign-off's electrical and slack at ``bse_eco2`` (passed in r19e,
+       sign-off's electrical and slack at ``bse_eco2`` (passed in r20 and r19e,
        worst slew on the ECO's nets 164.7 ps before routing)
    * - SC-L
      - Lesser points: a group is about 6.5 x 0.27 um, so 63 groups take
@@ -326,4 +327,4 @@ the metal-only ECO 2) gave SC-1 to SC-5 and the lesser points below them. Bench 
        dont_touch with their clocks tied (the builder does not see them);
        each group has an HB2xp67; the edit is made on 1.3's netlist, not by
        pairing registers.
-     - ``make check-spares`` (distance, types) on runs r17 and r18
+     - ``make check-spares`` (distance, types) on runs r17, r18 and r20

@@ -8,26 +8,28 @@ power, clock and connect one copy. The port behaviour is in the interface
 specification, and the numbers behind the floorplan and budgets are in the
 plan.
 
-The measured figures below come from run r18, release 1.3 (record
-``runs/r18_release.rst``). Its sign-off passed at ``bse`` and every own
-check and fault case of ``make signoff`` passed::
+The measured figures below come from run r20, the one ``make signoff``
+that gave releases 1.3 and 1.4 (record ``runs/r20_release.rst``). Its
+sign-off passed at ``bse`` and every own check and fault case of
+``make signoff`` passed::
 
    SIGNOFF PASS bse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Where a table gives run r16 beside r18, that is release 1.2's figure
-(``runs/r16_release.rst``), and a column headed with both runs holds a
-figure that the two share. The measured tables are written by
-``scripts/integration_tables.py`` from each run's build folder, its
-sign-off folder at ``bse`` and the log of its ``make signoff``, which holds
-the own checks' lines.
+The measured tables are written by ``scripts/integration_tables.py`` from
+the run's build folder, its sign-off folder at ``bse`` and the log of its
+``make signoff``, which holds the own checks' lines. Run r18, the first
+sign-off of 1.3, gave the same figure in every one of these tables.
+Release 1.2's figures (run r16), which earlier versions of these notes gave
+beside 1.3's, are in ``runs/r16_release.rst``; the text below still names
+some of them.
 
 Release 1.4 (ECO 2) changes only M1 to M4 and V1 to V3 of 1.3's routed
 database, and no clock, scan chain or port. The sections Outline and
 layers, Pins, Supply, Keep-outs, Clock, Reset, Port timing and Test
 therefore describe 1.4 too, and the section Spare cells does except for
 the spares that the ECO uses. Its timing models and parasitics are its own.
-Release 1.4 is run r19e (ECO 2 on r18's database, sign-off at
-``bse_eco2``, record ``runs/r18_eco2.rst``), and where its figures differ
+Release 1.4 is the ECO part of run r20 (sign-off at ``bse_eco2``, record
+``runs/r20_release.rst``, section ECO 2), and where its figures differ
 from 1.3's the sections below give them. Its hand-off SDCs are the same as
 1.3's, and its timing models differ from 1.3's by at most 0.3 ps (section
 Hand-off views).
@@ -60,11 +62,11 @@ Releases
        formed ahead of the pop; signed off in run r16
    * - 1.3
      - release 1.2's RTL implemented again with 72 spare-cell groups placed
-       at the floorplan (section Spare cells); signed off in run r18
+       at the floorplan (section Spare cells); signed off in run r20
    * - 1.4
      - an OPEN with k 0 opens the query with k = 511, made in M1 to M4 on
-       1.3's routed database with spare cells (ECO 2); signed off in run
-       r19e on r18's database
+       1.3's routed database with spare cells (ECO 2); signed off in the
+       same run r20
 
 At the result port, 1.1 differs from 1.0 only in the burst length: 8 beats a
 burst, ``res_last`` on beat 8, up to 64 bursts a query, a query without
@@ -80,8 +82,7 @@ Release 1.2 keeps 1.1's ports, port behaviour, outline, pin placement and
 supply pins, so it replaces 1.1 in the chip's layout and wiring without a
 change outside the block. Its abstract is the same as 1.1's. It is placed
 and routed anew, so its clock arrivals, port budgets in the hand-off SDC,
-timing models, scan chains and power are its own (r16 in the tables
-below). Scan chain 2 has one flop more than in 1.1, so the chip's test
+timing models, scan chains and power are its own (run r16's record). Scan chain 2 has one flop more than in 1.1, so the chip's test
 program must count its inversions again (section Test).
 
 Release 1.3 keeps 1.2's function, ports, outline, pin placement and supply
@@ -90,7 +91,7 @@ and routed anew around the spare groups, so its clock arrivals, port budgets,
 timing models and power are its own (sections below). Its scan chains have
 1.2's lengths and inversions (section Test).
 
-Release 1.4 is signed off in run r19e (``runs/r18_eco2.rst``). It differs
+Release 1.4 is signed off in run r20's ECO part. It differs
 from 1.3 at the ports in one rule: an OPEN whose k field
 is 0 opens the query with k = 511, where 1.3 drops it as an error (interface
 specification, section OPEN). An OPEN with term mask 0 stays an error. A
@@ -199,46 +200,39 @@ drop, from the bumps to the crossings, within what is left of the chip's
 budget. The drop was computed with the specification's macro powers,
 1.5 mW for each heap register file and 2 mW for the length table.
 
-Sign-off's static drop is within the block's share on both rails. In r18
+Sign-off's static drop is within the block's share on both rails. In r20
 the worst point of both rails is the odd bank of heap level 5 near the east
-edge, where in r16 the worst VSS point was a clock buffer of the merge near
-the west edge. Sign-off's ir check at ``bse_eco2`` in r19e (release 1.4)
-gives r18's drops at the same points.
+edge, where in r16 (release 1.2) the worst VSS point, 0.74% (5.16 mV), was
+a clock buffer of the merge near the west edge. Sign-off's ir check at ``bse_eco2``
+(release 1.4) gives the same drops at the same points.
 
 .. list-table:: Static IR drop, sign-off
    :header-rows: 1
 
    * - Rail
      - Figure
-     - r18
-     - r16
+     - r20
    * - VDD
      - drop (limit 2%)
      - 0.69% (4.85 mV)
-     - 0.69% (4.85 mV)
    * - VDD
      - worst point (um)
-     - ``u_heap.g_rf_level[5].u_level.u_odd.g_32x46.u_macro`` at (104.668,
-       94.176)
      - ``u_heap.g_rf_level[5].u_level.u_odd.g_32x46.u_macro`` at (104.668,
        94.176)
    * - VSS
      - drop (limit 2%)
      - 0.61% (4.26 mV)
-     - 0.74% (5.16 mV)
    * - VSS
      - worst point (um)
      - ``u_heap.g_rf_level[5].u_level.u_odd.g_32x46.u_macro`` at (104.668,
        93.408)
-     - ``clkbuf_2_3__f_u_merge.g_stream[3].head_clk`` at (11.556, 84.78)
 
 Power
 =====
 
 Sign-off's power at TT on the testbench's sustained workload (mode func,
-workload window 699 to 3,273 ns) is 43.70 mW in r18, against the plan's
-goal of 46.0 mW, and the same 43.70 mW at ``bse_eco2`` in r19e
-(release 1.4). Release 1.2 read 43.75 mW in r16 and release 1.1
+workload window 699 to 3,273 ns) is 43.70 mW in r20, against the plan's
+goal of 46.0 mW, and 43.70 mW at ``bse_eco2`` (release 1.4). Release 1.2 read 43.75 mW in r16 and release 1.1
 57.45 mW in r13. These figures include the specification's assumed macro
 power of 14.0 mW (1.5 mW for each heap register file and 2 mW for the
 length table), which sign-off adds to the macros' own Liberty power. The
@@ -252,50 +246,39 @@ model of the silicon, so the total is an estimate.
    :header-rows: 1
 
    * - Group
-     - r18
-     - r16
+     - r20
    * - register-file clock pins, all 16
-     - 0.838
      - 0.838
    * - register-file data, address and enable pins, and leakage
      - 1.038
-     - 1.038
    * - specification's assumed macro power (8 x 1.5 + 2)
-     - 14.000
      - 14.000
    * - length table macro (clock pin, other pins, leakage)
      - 3.023
-     - 3.025
    * - clock buffers
      - 5.745 (1,157 buffers)
-     - 5.824 (1,172 buffers)
    * - clock gates
      - 0.271 (175 gates)
-     - 0.272 (175 gates)
    * - flop clock pins (estimate)
-     - 5.185
      - 5.185
    * - other standard-cell power (remainder)
      - 13.425
-     - 13.372
    * - standard-cell leakage
      - 0.180
-     - 0.193
    * - total, sign-off's power
      - 43.704
-     - 43.747
 
 Against release 1.1 (r13), the bank clock gates of 1.2 took 12.34 mW off
 the register-file clock pins, because each pin now runs only in the cycles
 that its gate enables, where in 1.1 it ran whenever the heap was busy. The
 smaller tree buffers took 1.41 mW off the clock buffers (181 of 1,195 were
-BUFx8 in r13). In r18, 918 of the 1,157 clock buffers are BUFx8 (r16: 939
+BUFx8 in r13). In r20, 918 of the 1,157 clock buffers are BUFx8 (r16: 939
 of 1,172). The flop clock pins are an estimate, because sign-off's table
 gives a flop's internal power as one figure, and the other standard-cell
 power is what is left.
 
 The project's own power script (``make power-ratio``), which leaves the
-macros out, read 24.78 mW of standard-cell power at full load on r18's
+macros out, read 24.78 mW of standard-cell power at full load on r20's
 netlist and extracted parasitics (r16: 24.82 mW). Idle took 4.5% of that
 and the two-term query 36.5% (r16: 4.7% and 36.7%), within the
 specification's 15% and 50%.
@@ -328,104 +311,85 @@ max_clock_tree_path arcs.
 
    * - Corner
      - Figure
-     - r18
-     - r16
+     - r20
    * - SS
      - mean arrival at the port registers
      - 393.7 ps
-     - 400.8 ps
    * - SS
      - port skew (limit 46.9 ps)
      - 36.3 ps, ``u_heap.candidate[149]_reg`` early
-     - 28.4 ps, ``u_heap.candidate[261]_reg`` early
    * - SS
      - model insertion, rising edge, min to max
      - 284.6 to 438.9 ps
-     - 282.6 to 442.0 ps
    * - SS
      - arrival added to the -max budgets
      - 420.1 ps (``u_cmd.g_slot[1].term_bound[11]_reg``)
-     - 430.2 ps
-       (``g_lane[7].u_lane.u_divider.g_stage[2].g_carry.divisor_q[1]_reg``)
    * - TT
      - mean arrival at the port registers
      - 289.0 ps
-     - 294.2 ps
    * - TT
      - port skew (limit 46.9 ps)
      - 26.7 ps, ``u_heap.candidate[149]_reg`` early
-     - 20.0 ps, ``u_heap.candidate[261]_reg`` early
    * - TT
      - model insertion, rising edge, min to max
      - 209.5 to 324.5 ps
-     - 207.8 to 326.1 ps
    * - FF
      - mean arrival at the port registers
      - 229.6 ps
-     - 233.5 ps
    * - FF
      - port skew (limit 46.9 ps)
      - 21.0 ps, ``u_heap.candidate[149]_reg`` early
-     - 15.0 ps, ``u_heap.candidate[261]_reg`` early
    * - FF
      - model insertion, rising edge, min to max
      - 166.3 to 258.7 ps
-     - 164.9 to 259.6 ps
    * - FF
      - arrival added to the -min budgets
      - 215.1 ps (``u_cmd.g_slot[1].term_bound[11]_reg``)
-     - 217.3 ps
-       (``g_lane[7].u_lane.u_divider.g_stage[2].g_carry.divisor_q[1]_reg``)
    * - all
      - port registers
      - 837
-     - 838
 
 The arrival and port skew are sign-off's figures in functional mode, port
 skew being the largest distance of a port register from the mean, and the
 table names that register. The arrivals added to the budgets are those of
 the register nearest the mean, as the hand-off SDC gives them (section Port
 timing). The model's insertion covers every register and macro with the
-block's own derates. Sign-off at ``bse_eco2`` in r19e (release 1.4) gives
-r18's mean arrivals and port registers, and a port skew of 36.2 ps at SS
-where r18 has 36.3 ps (TT and FF as r18).
+block's own derates. Sign-off at ``bse_eco2`` (release 1.4) gives
+1.3's mean arrivals and port registers, and a port skew of 36.2 ps at SS
+where 1.3 has 36.3 ps (TT and FF as 1.3).
 
 The own clock tree check (``make check-clock-tree``) reads every flop's
-clock at SS on extracted parasitics. On 1.4's database in r19e it gave
-r18's figures.
+clock at SS on extracted parasitics. On 1.4's database it gave 1.3's
+figures.
 
 .. list-table:: Clock tree at SS, own check
    :header-rows: 1
 
    * - Figure
      - Plan's budget
-     - r18
-     - r16
+     - r20
    * - skew over the flops
      - 100 ps
      - 99.2 ps (7,323 flops from 350.7 to 449.9 ps, mean 393.7 ps)
-     - 96.2 ps (7,323 flops from 357.0 to 453.2 ps, mean 400.8 ps)
    * - insertion at the latest flop
      - 500 ps
      - 449.9 ps
        (``g_lane[3].u_lane.u_divider.g_stage[5].g_carry.divisor_q[16]_reg``)
-     - 453.2 ps
-       (``g_lane[3].u_lane.u_divider.g_stage[5].g_carry.divisor_q[15]_reg``)
 
 The tree stage delays the clocks of some gated register groups on purpose
 (gate skew, see the plan's Clocking section). It does so in three rounds:
-after the tree is built, after setup repair, and after hold repair. In r18
-it delayed 12 groups in all (11, none and 1 in the three rounds; r16: 8,
+after the tree is built, after setup repair, and after hold repair. In r20
+(as in r18) it delayed 12 groups in all (11, none and 1 in the three rounds; r16: 8,
 none and 2), each by at most three buffers. The third round took the
 merge's P registers' gate two buffers later, as in r16. The rounds are
 bounded so that no delayed register arrives after 495 ps at SS on the
 placement estimate nor more than 88 ps after the earliest register (476.5 ps
-in r18), and no port register more than 30 ps after the registers' mean.
+in r20), and no port register more than 30 ps after the registers' mean.
 
 The 16 bank clock gates, one on each register-file clock pin (``rclk`` and
 ``wclk`` of the eight heap banks), are placed beside their macros. Their
 clock is tapped from the register tree about 110 ps ahead of the
-registers' mean at SS (the gate's delay and its wire), so in r18 the bank
+registers' mean at SS (the gate's delay and its wire), so in r20 the bank
 read pins arrive 1.0 to 15.8 ps before the mean on the tree stage's
 estimate (r16: 9.0 to 23.7 ps).
 They are part of the block's tree and need nothing from the chip.
@@ -464,38 +428,28 @@ figures therefore hold at SS and the -min figures at FF only.
    * - Ports
      - Mode
      - External delay
-     - Input delay in the r18 SDC, max / min
-     - Output delay in the r18 SDC, max / min
-     - Input delay in the r16 SDC, max / min
-     - Output delay in the r16 SDC, max / min
+     - Input delay in the r20 SDC, max / min
+     - Output delay in the r20 SDC, max / min
    * - ``post_*``
      - func
      - 375 ps
      - 795.1 / 215.1 ps
      - -45.1 / -215.1 ps
-     - 805.2 / 217.3 ps
-     - -55.2 / -217.3 ps
    * - ``cmd_*``, ``res_*``
      - func
      - 470 ps
      - 890.1 / 215.1 ps
      - 49.9 / -215.1 ps
-     - 900.2 / 217.3 ps
-     - 39.8 / -217.3 ps
    * - ``rst_n``, ``scan_*``
      - func
      - half the period
      - 888.8 / 215.1 ps
      - 48.7 / -215.1 ps
-     - 899.0 / 217.3 ps
-     - 38.5 / -217.3 ps
    * - every port
      - shift
      - 40% of 5 ns
      - 2,420.1 / 215.1 ps
      - 1,579.9 / -215.1 ps
-     - 2,430.2 / 217.3 ps
-     - 1,569.8 / -217.3 ps
 
 Test
 ====
@@ -508,15 +462,15 @@ gate, so every flop shifts.
 
 Releases 1.2 and 1.3 have 7,323 scan flops (1.1: 7,322), so chain 2 holds
 916 flops and its data comes out as shifted in. The 144 spare flops of 1.3
-are on no chain. The scan chain check on 1.4's database in r19e gave the
-same chains as r18.
+are on no chain. The scan chain check on 1.4's database gave
+1.3's chains.
 
 .. list-table:: Scan chains
    :header-rows: 1
 
    * - Chain
-     - Flops in r18 and r16
-     - Data at ``scan_out`` in r18 and r16
+     - Flops in r20
+     - Data at ``scan_out`` in r20
    * - 0 to 2
      - 916
      - as shifted in
@@ -603,43 +557,35 @@ Hand-off views
 takes them as they stand and does not rerun the flow.
 ``make views-readback`` reads every view back and writes the sizes and the
 readers' lines to ``readback.txt`` in the same folder. None of the views is
-committed. For release 1.3 both commands were run on r18's final
-database, and the readback passed (release 1.2's r16 beside it).
+committed. For release 1.3 both commands were run on r20's final
+database, and the readback passed (they passed on r18's too).
 
 .. list-table:: Views readback
    :header-rows: 1
 
    * - View
-     - r18
-     - r16
+     - r20
    * - abstract
-     - 108.810 x 152.280 um, 496 signal pins, VDD on 19 and VSS on 20 M7 shapes
      - 108.810 x 152.280 um, 496 signal pins, VDD on 19 and VSS on 20 M7 shapes
    * - timing models
      - 496 signal ports at each corner
-     - 496 signal ports at each corner
    * - netlist
      - 496 ports, 62,962 cells
-     - 496 ports, 61,494 cells
    * - ``bse_func.sdc`` on the SPEF
      - setup 16.2 ps at SS, hold 8.5 ps at FF
-     - setup 18.4 ps at SS, hold 8.5 ps at FF
    * - ``bse_shift.sdc`` on the SPEF
      - setup 2,552.3 ps at SS, hold 18.1 ps at FF
-     - setup 2,611.1 ps at SS, hold 16.8 ps at FF
    * - GDS
-     - 38 layers, outline 108.810 x 152.280 um as the abstract's
      - 38 layers, outline 108.810 x 152.280 um as the abstract's
    * - result
      - views_readback PASS
-     - views_readback PASS
 
-For release 1.4, ``make eco2-views`` wrote the same views of r19e's final
+For release 1.4, ``make eco2-views`` wrote the same views of r20's ECO
 database into ``build/eco2/views`` and read them back (views_readback
-PASS). Its abstract and SDCs are 1.3's, and its netlist has the same 62,962
-cells. Functional setup and hold read from its views are 1.3's (16.2 ps at
-SS, 8.5 ps at FF), and shift hold at FF is 17.9 ps. Its timing models
-differ from r18's only at ``res_ready`` (worst hold 0.2 to 0.3 ps larger
+PASS). Its abstract and SDCs are 1.3's byte for byte, and its netlist has
+the same 62,962 cells. Functional setup and hold read from its views are
+1.3's (16.2 ps at SS, 8.5 ps at FF), and shift hold at FF is 17.9 ps. Its
+timing models differ from 1.3's only at ``res_ready`` (worst hold 0.2 to 0.3 ps larger
 at each corner) and ``res_last`` (longest clock to output 693.1 ps at SS,
 0.2 ps more).
 
@@ -688,7 +634,7 @@ The worst arcs of the models follow, with clock-to-output at the SDC's load.
 ``python3 scripts/liberty_arcs.py build/bse/views --run NAME --doc doc/integration.rst``
 rewrites it alone.
 
-.. list-table:: Timing model arcs, run r18
+.. list-table:: Timing model arcs, run r20
    :header-rows: 1
 
    * - Corner
@@ -737,12 +683,12 @@ rewrites it alone.
 Open items
 ==========
 
-- Setup at SS has 16.2 ps of margin inside the block in r18, from the read
+- Setup at SS has 16.2 ps of margin inside the block in r20, from the read
   data of heap level 8's even bank into the write data of level 7's odd
   bank (``u_heap.g_rf_level[7].u_level.u_odd.g_64x64.u_macro/wdata_in[12]``),
   and hold at FF 8.5 ps, from ``u_sum.candidate[45]_reg`` into
   ``u_sum.g_entry[11].key_q[45]_reg/D`` (release 1.2 in r16: 18.4 and
-  8.5 ps). Sign-off at ``bse_eco2`` in r19e (release 1.4) reads the same
+  8.5 ps). Sign-off at ``bse_eco2`` (release 1.4) reads the same
   paths and figures. Both are above the hand-off margin of 5 ps. Flat
   timing at the chip can read either a few picoseconds worse than the block
   alone.
@@ -752,11 +698,11 @@ Open items
 - The hand-off SDC holds the arrival of one corner in each figure. Read
   with the r05 views at SS, its -min budgets gave -142.4 ps of hold at the
   inputs in functional mode, where sign-off read +4.9 ps; this was not
-  measured again on r07, r09, r10, r13, r16 or r18. Hold from this SDC is
+  measured again on r07, r09, r10, r13, r16, r18 or r20. Hold from this SDC is
   valid at FF only.
 - OpenSTA passes no rising edge through a clock gate whose SE pin is held
   at 1, so the shift SDC read there leaves every register behind a gate
-  untimed. Read with the r18 views, shift hold at FF was +18.1 ps, where
+  untimed. Read with the r20 views, shift hold at FF was +18.1 ps, where
   functional hold from the same views was +8.5 ps and sign-off, which
   times those registers, read +8.5 ps in shift mode too (1.2's views in
   r16: +16.8 ps, sign-off +8.5 ps). Chip-level shift timing in OpenSTA has

@@ -14,10 +14,11 @@ macros.
 The picture is the placed design of runs r08 to r10, whose placements are
 the same (macros dark grey, unnamed combinational cells light grey); from
 r11 on the pins are in bit order, so later placements differ in detail.
-`runs/r18_route.png` shows the routed layout of r18 (release 1.3),
-`runs/r18_spares.png` its 72 spare groups and `runs/r18_congestion.png`
-its global route's use of each layer, and `runs/r19e_eco2_layout.png` marks
-the cells and nets of ECO 2 (release 1.4) on it; `runs/r16_route.png` is release
+`runs/r20_route.png` shows the routed layout of r20 (release 1.3),
+`runs/r20_spares.png` its 72 spare groups and `runs/r18_congestion.png`
+its global route's use of each layer (r20's picture is r18's byte for
+byte), and `runs/r20_eco2_layout.png` marks the cells and nets of ECO 2
+(release 1.4) on it; `runs/r16_route.png` is release
 1.2's routed layout and `runs/r16_bank_gates.png` its 16 bank clock
 gates; `runs/r13_route.png` is release 1.0.1's routed layout and
 `runs/r13_eco1_layout.png` the cells that ECO 1 added and removed (release
@@ -31,28 +32,30 @@ gates; `runs/r13_route.png` is release 1.0.1's routed layout and
 | 1.0.1 | 1.0 with the east and north buses' pins in bit order | c886c18 | r13 | SIGNOFF PASS at `bse`, every own check passing (r11 at 3219c9a and r12 at 43bf069 failed, see below) |
 | 1.1 | ECO 1, result bursts of 64 bytes, as a functional ECO on 1.0.1's routed database | c886c18 | r13 (ECO part) | SIGNOFF PASS at `bse_eco1`, every own check passing on the ECO's database |
 | 1.2 | power recovery: 1.1's function implemented again with a clock gate on each register-file bank pin, BUFx8 for most of the tree's inner buffers and the merge's bound sums formed ahead of the pop | 1c01ce8 | r16 | SIGNOFF PASS at `bse`, the power goal met (43.75 mW, at most 46.0), every own check passing |
-| 1.3 | 1.2's RTL implemented again with 72 spare-cell groups placed at the floorplan | 35725dc | r18 | SIGNOFF PASS at `bse` with sign-off's lock check, the power goal met (43.70 mW), every own check passing |
-| 1.4 | ECO 2: an OPEN with k = 0 opens the query with k = 511, made in M1 to M4 with 1.3's spare cells on 1.3's routed database | 073110c | r19e (on r18's database) | SIGNOFF PASS at `bse_eco2`, every own check passing on the ECO's database |
+| 1.3 | 1.2's RTL implemented again with 72 spare-cell groups placed at the floorplan | c851cfc | r20 | SIGNOFF PASS at `bse` with sign-off's lock check, the power goal met (43.70 mW), every own check passing (r18 at 35725dc passed too, its ECO part failed) |
+| 1.4 | ECO 2: an OPEN with k = 0 opens the query with k = 511, made in M1 to M4 with 1.3's spare cells on 1.3's routed database | c851cfc | r20 (ECO part) | SIGNOFF PASS at `bse_eco2`, every own check passing on the ECO's database |
 
 ## Status
 
-Release 1.3 (spare cells, plan section Release 1.3) is signed off. It is
-run r18 (`runs/r18_release.rst`): one `make signoff RECORD=1` from a clean
-checkout at 35725dc with an empty build folder, uninterrupted, at 8
-threads, beside a copy of the lock. Sign-off gives SIGNOFF PASS at `bse`
-(28 checks passed, sign-off's lock check among them), with power at
-43.70 mW against at most 46.0 mW, setup +16.2 ps at SS and hold +8.5 ps at
-FF, and every own check and fault case passes: the spare check (72 groups,
-1,368 cells, the farthest cell 13.07 um from a group), the clock skew
-(99.2 ps against the plan's 100 ps), standard cells at full load 24.78 mW
-(24.10 mW at the tree stage, limit 24.2 mW). The views of 1.3 were built
-and read back on r18's database.
+Releases 1.3 (spare cells, plan section Release 1.3) and 1.4 (ECO 2, an
+OPEN with k = 0 opens the whole heap, plan section ECO 2) are signed off,
+both from run r20 (`runs/r20_release.rst`): one `make signoff RECORD=1`
+from a clean checkout at c851cfc with an empty build folder,
+uninterrupted, at 8 threads, beside a copy of the lock. The make built 1.3
+to GDS, signed it off with its own checks, then made ECO 2 on 1.3's final
+database to GDS and signed that off with the own checks on the ECO's
+database, recording both levels in `runs/signoff.csv`.
 
-Release 1.4 (ECO 2, an OPEN with k = 0 opens the whole heap, plan section
-ECO 2) is signed off. It is run r19e (`runs/r18_eco2.rst`): `make
-eco2-signoff RECORD=1` from a clean checkout at 073110c on r18's final
-database (`build/bse` linked to r18's folder, `ECO2_START` given by path),
-at 6 threads. Sign-off gives SIGNOFF PASS at `bse_eco2` (29 checks
+Release 1.3: sign-off gives SIGNOFF PASS at `bse` (28 checks passed,
+sign-off's lock check among them), with power at 43.70 mW against at most
+46.0 mW, setup +16.2 ps at SS and hold +8.5 ps at FF, and every own check
+and fault case passes: the spare check (72 groups, 1,368 cells, the
+farthest cell 13.07 um from a group), the clock skew (99.2 ps against the
+plan's 100 ps), standard cells at full load 24.78 mW (24.10 mW at the tree
+stage, limit 24.2 mW). The views of 1.3 were built and read back on r20's
+database.
+
+Release 1.4: sign-off gives SIGNOFF PASS at `bse_eco2` (29 checks
 passed), with frozen (ports, pins, pin order, outline, clock tree, base
 layers, and V4 to V7 and M5 to M7 unchanged), equivalence with the patched
 synthesis, and the ECO's goals (0 cells added, removed, moved or resized,
@@ -62,18 +65,23 @@ case passed. The edit takes 10 spares (one BUFx4 for the zero detect and
 nine OR2x2 into the `k` registers) and one tie net; the masks changed are
 M1, V1, M2, V2, M3, V3 and M4, in 16 DRC windows, which sign-off's draw and
 seeds 6, 14 and 28 covered with no marker beyond the stock rules. 1.4's
-views were built and read back.
+views were built and read back on r20's ECO database.
 
-Release 1.4 did not come from release 1.3's own `make signoff RECORD=1`:
-the ECO part of r18 failed in routing (a marker at a spare's pin access
-between the group's own tie wires, made an obstruction each round; 1, 1, 4
-and 21 markers in four rounds). The route stage then frees held nets
-beside such a marker (a467f8a), checks every rerouted net for one piece
-with its pins (0883501), prunes a via with its landing under a kept M5
-stub and takes taps on segments of at least 0.2 um (7a94675). A second
-make on r18's database at a467f8a (r18e) routed but failed sign-off on one
-open net (`net8899`, a branch ending 0.025 um short of a small M4 tap) and
-one lone M3 via landing; r19e, the third, passed.
+r20 is the third run of the one make. The first, r18 (35725dc), signed 1.3 off
+with the same figures, but its ECO part failed in routing (a marker at a
+spare's pin access between the group's own tie wires, made an obstruction
+each round; 1, 1, 4 and 21 markers in four rounds). The route stage then
+frees held nets beside such a marker (a467f8a), checks every rerouted net
+for one piece with its pins (0883501), prunes a via with its landing under
+a kept M5 stub and takes taps on segments of at least 0.2 um (7a94675). A
+make of ECO 2 alone on r18's database at a467f8a (r18e) routed but failed
+sign-off on one open net (`net8899`, a branch ending 0.025 um short of a
+small M4 tap) and one lone M3 via landing; the next, r19e at 073110c,
+passed (`runs/r18_eco2.rst`). The second run of the one make, r19
+(073110c), was stopped in detailed routing by the end of its session and left no record.
+r20 differs from r18 in the flow's ECO stage, whose flavour swaps now run
+in rounds (1ced077, three SLVT swaps where r18 made two), and in ECO 2's
+route stage above; synthesis to detailed routing gave r18's figures.
 
 Release 1.2 (power recovery, plan section Release 1.2) is signed off. It
 is run r16 (`runs/r16_release.rst`): one `make signoff RECORD=1` from a
@@ -123,7 +131,7 @@ neither a larger buffer nor the repair's estimate could mend, and a fanout
 bound in the repair cost 9 to 39 ps of setup. In r13 the two halves of
 that net reach 73.1 and 58.4 ps, and the block's worst slew is 252.9 ps.
 
-Figures in this README are r18's (release 1.3, commit 35725dc) unless they name another run; r19e's (release 1.4, ECO 2 on r18's database) come from 073110c, r16's (release 1.2) from 1c01ce8, r17's from aca9fd3, r18e's from a467f8a and trial x3's from 7a94675. Release 1.3 is rebuilt by `make signoff` at 35725dc (whose ECO part fails in routing), release 1.4 by `make eco2-signoff ECO2_START=PATH` at 073110c on 1.3's final database, and release 1.2 by `make signoff` at 1c01ce8.
+Figures in this README are r20's (releases 1.3 and 1.4, commit c851cfc) unless they name another run; r16's (release 1.2) come from 1c01ce8, r17's from aca9fd3, r18's from 35725dc, r18e's from a467f8a, r19e's from 073110c and trial x3's from 7a94675. Releases 1.3 and 1.4 are rebuilt by one `make signoff` at c851cfc, and release 1.2 by `make signoff` at 1c01ce8.
 
 The frozen outline is 108.810 x 152.280 um (16,569.6 um2), with a core of
 106.650 x 150.120 um (16,010.3 um2). After freeze the RTL changed with a
@@ -132,9 +140,9 @@ select, because run r05 missed setup by 46.2 ps on that path
 (`runs/r06_tree_trials.rst`). A later change of form only (75f841e) lets
 Icarus read the heap.
 
-Release 1.3, run r18, with release 1.2's (r16) in brackets where it differs (1.0.1's and 1.1's figures are in `runs/r13_release.rst`, 1.0's in `runs/r10_release.rst`):
+Release 1.3, run r20, with release 1.2's (r16) in brackets where it differs (1.0.1's and 1.1's figures are in `runs/r13_release.rst`, 1.0's in `runs/r10_release.rst`):
 
-| Target | Limit | Measured (r18) | Source |
+| Target | Limit | Measured (r20) | Source |
 |---|---|---|---|
 | Power at TT on the sustained workload, the specification's macro power included | at most 46.0 mW | 43.70 mW (43.75); register-file clock pins 0.84 mW, clock buffers 5.74 mW (5.82) | sign-off goals, `make power-groups` |
 | Standard-cell power at full load | at most 24.9 mW | 24.78 mW (24.82), final netlist with extracted parasitics | `make power-ratio` |
@@ -155,7 +163,7 @@ Release 1.3, run r18, with release 1.2's (r16) in brackets where it differs (1.0
 | Utilization | 56% at the floorplan | 66.3% placed and routed (65.3%) | `make check-clock-tree` |
 | Outline | frozen, height 1.4 x width | core 106.650 x 150.120 um, die 16,569.6 um2 (goal at most 16,570) | sign-off goals, `make check-clock-tree` |
 | Spare groups | about 63 groups of the plan's cells, each cell within about 15 um of one, one in each heap channel, eight beside the command decoder and result packer | 72 groups of 19 cells with their ties (1,368 cells, 143.8 um2), farthest cell 13.07 um, each heap channel one or two, 8 over the command and result units | `make check-spares` |
-| SLVT share of cells | at most 25% | 14.8% (9,333 of 62,953; 17.6%) | `make check-slvt` |
+| SLVT share of cells | at most 25% | 14.8% (9,334 of 62,953; 17.6%) | `make check-slvt` |
 | Flops behind clock gates | at least 90% | 99.4% of the design's 7,323 flops (97.5% with the 144 spare flops) | `make check-gated` |
 | Register-file bank clock pins | each on a clock gate of its own | 16 of 16 | `make check-gated` |
 | Scan chains | eight, balanced | 8 chains of 915 to 916 flops, no spare flop on a chain | `make check-scan-chains` |
@@ -170,12 +178,11 @@ Release 1.3, run r18, with release 1.2's (r16) in brackets where it differs (1.0
 
 Open:
 
-- Release 1.4 comes from a make of its own on 1.3's database (r19e), not
-  from 1.3's `make signoff RECORD=1`, whose ECO part failed in routing.
-  Why the router ended a branch 0.025 um short of a small M4 tap in r18e
-  was not found; the route stage avoids such taps and checks for opens.
+- Why the router ended a branch 0.025 um short of a small M4 tap in r18e
+  was not found; the route stage avoids such taps and checks every
+  rerouted net for opens, and r19e and r20 routed without one.
 - ECO 2: where a changed net's stub to a pin that it no longer drives rises
-  to M5 (`net8902` and `net8899` in r18), the part from M4 up stays in
+  to M5 (`net8902` and `net8899` in r18 and r20), the part from M4 up stays in
   place without a pin at its end, so that M5 is unchanged.
 - ECO 2: the pin-access choice counts free M2 tracks over a spare's pins
   but not end-of-line spacing to the group's own tie wires, which is what
@@ -183,11 +190,7 @@ Open:
   them again. The route check reads the router's markers and antennas
   only; an open or a new shape on M5 to M7 is caught by the route stage's
   own comparison and by sign-off's routing and frozen checks.
-- The ECO stage's flavour swaps now run in rounds on every cell with a pin
-  under the margin (1ced077). On r17's routed database that gave +13.0 ps
-  of setup at SS where the one pass of r17 gave +5.3 ps; no full run has
-  taken it yet (r18 ran 35725dc).
-- Small margins in r18: the own check's clock skew is 99.2 of 100 ps, the
+- Small margins in r20: the own check's clock skew is 99.2 of 100 ps, the
   standard cells take 24.78 of their 24.9 mW at full load, and hold at FF
   is +8.5 ps (`u_sum.g_entry[11].key_q[45]_reg`), 3.5 ps over the
   hand-off margin. Flat timing at the chip may read a few picoseconds
@@ -211,9 +214,11 @@ Open:
   9 windows never drawn, all over the east register files (columns 8
   and 10), are listed there. On r16's GDS (release 1.2) the release run and seeds 1 to 8 covered
   144 windows with no violation (`runs/drc_windows_r16.tsv`), none of those
-  nine among them. On r18's GDS (release 1.3) sign-off's own draw and
+  nine among them. On r18's GDS sign-off's own draw and
   seeds 1 to 4 covered 110 windows with no violation
-  (`runs/drc_windows_r18.tsv`), again without those nine. DRC coverage is open until every window has been
+  (`runs/drc_windows_r18.tsv`), and on r20's GDS (release 1.3) the same
+  five draws covered the same 110 windows with no violation
+  (`runs/drc_windows_r20.tsv`), again without those nine. DRC coverage is open until every window has been
   drawn.
 
 ## ECO 2 (release 1.4)
@@ -223,21 +228,22 @@ Release 1.4 changes one rule at the command port: an OPEN whose k field is
 specification, section OPEN). As for ECO 1, `rtl/`, `tb/` and the scripts
 stay at 1.3's, and `eco/` holds the patches of the RTL, the model and the
 testbench, which make applies to a copy in `build/eco2/src`. The edit on
-1.3's netlist (plan, section ECO 2) moves the k-nonzero input of the OPEN
-check to a tie-high net and gives each of the nine `k` registers the OR of
+1.3's netlist (plan, section ECO 2) ties the zero detect's input of the
+OPEN check (an OR3 that gives the inverted legality) to a spare group's
+low net, so that the k-nonzero term always holds, and gives each of the nine `k` registers the OR of
 its field bit and the zero detect, on spare cells; it is wired in M1 to M4
 only.
 
-Release 1.4, run r19e (level `bse_eco2`; the limits are `bse`'s), with 1.3's (r18) in brackets where it differs:
+Release 1.4, the ECO part of run r20 (level `bse_eco2`; the limits are `bse`'s), with 1.3's (r20 at `bse`) in brackets where it differs; r19e, ECO 2 on r18's database, gave the same figures:
 
-| Target | Limit | Measured (r19e, `bse_eco2`) | Source |
+| Target | Limit | Measured (r20, `bse_eco2`) | Source |
 |---|---|---|---|
 | Cells added, removed, moved, resized | none | 0, 0, 0, 0 | sign-off goals, frozen |
 | Nets rerouted | at most 1% of the block's nets (625) | 28 | sign-off goals |
 | Ports, pins, pin order, outline, clock tree, base layers | as 1.3 | 0 changes | sign-off frozen |
 | V4 to V7 and M5 to M7 | as 1.3 | 0 changes | sign-off frozen |
 | Equivalence with the patched synthesis | equivalent | equivalent | sign-off equiv |
-| Setup at SS, TT, FF | slack >= 0, and +5 ps | +16.2 ps, +154.7 ps, +208.1 ps in func | sign-off slack, goals |
+| Setup at SS, TT, FF | slack >= 0, and +5 ps | +16.2 ps, +154.7 ps, +208.1 ps (+208.0) in func | sign-off slack, goals |
 | Hold at SS, TT, FF | slack >= 0, and +5 ps | +17.2 ps, +13.5 ps, +8.5 ps | sign-off slack, goals |
 | Power at TT, sustained workload | at most 46.0 mW | 43.70 mW | sign-off goals |
 | Routing, DRC, GDS | no marker beyond a stock block's | 0 router markers; 0 deck violations beyond the stock block's in sign-off's 36 windows and seeds 6, 14 and 28, which drew all 16 windows with an ECO shape; 0 shapes missing | sign-off routing, drc, lvs; `scripts/drc_seeds.sh` |
@@ -329,7 +335,8 @@ The hand-off views of 1.0.1 (r13, `make views views-readback`) and of 1.1
 passing (sizes in `runs/r13_release.rst`). Those of 1.2 were built the same
 way on r16's database, one OpenROAD session a corner, and read back
 (`runs/r16_release.rst`). The integration notes (`doc/integration.rst`)
-give r18's figures for 1.3 with r16's for 1.2 beside them, what of 1.3
+give r20's figures for 1.3 (r18's were the same in every table; 1.2's
+are in r16's record), what of 1.3
 holds for 1.4, the change at the result port for 1.1 and where each later
 release differs from the one before.
 
