@@ -412,7 +412,17 @@ M7 shapes, three Liberty views of 496 signal ports, a netlist of 62,962
 cells, ``bse_func.sdc`` reading setup +16.2 ps at SS and hold +8.5 ps at FF
 on the SPEF, ``bse_shift.sdc`` +2,552.3 ps and +18.1 ps, and a GDS of 38
 layers matching the abstract's outline. Reading the SPEF, OpenSTA named
-1,322 drivers without parasitics (not examined further in this run).
+1,322 drivers without parasitics. Listed after the run
+(``report_parasitic_annotation -report_unannotated`` on the netlist and
+typical SPEF), they are drivers of nets without a load: the outputs of the
+1,224 spare logic cells, 88 register-file and table macro read data bits
+that the design does not read (18 on each of the four 64-bit heap banks of
+levels 7 and 8, 16 on the table), the 9 unread inputs ``cmd_data[51]`` to
+``cmd_data[59]`` that sign-off's design check lists, and one buffer,
+``place8092`` (BUFx2), whose output net ``net8092`` has no load. That
+buffer has had no load since timing-driven global placement
+(``3_1_global_place.odb``) and the flow never removed it; it costs one
+cell and its leakage.
 Sizes: GDS 83.0 MB, LEF 77.8 kB, netlist 7.7 MB, Liberty 0.31 MB each,
 SPEF 87.5 MB each, SDC 2.7 and 1.8 kB, as r18's.
 
@@ -671,7 +681,8 @@ differ from 1.3's only at ``res_ready`` (worst hold 261.9, 202.2 and
 166.4 ps at SS, TT and FF, 0.2 to 0.3 ps more) and ``res_last`` (longest
 clock to output 693.1 ps at SS, 0.2 ps more) (``scripts/liberty_arcs.py``
 on both folders). Reading the SPEF, OpenSTA named 1,312 drivers without
-parasitics (1.3: 1,322). The netlist (7,747,234 bytes) and SPEF
+parasitics (1.3: 1,322), the 10 spares that the edit connects fewer.
+The netlist (7,747,234 bytes) and SPEF
 (87,578,859 bytes each) are larger than 1.3's by the ECO's connections and
 wiring; the GDS is 82,999,198 bytes.
 
@@ -692,6 +703,9 @@ Not run or not judged
   by sign-off, and the macro power is the specification's assumption.
 - Small margins: clock skew 99.2 of 100 ps, standard cells 24.78 of
   24.9 mW, hold at FF +8.5 ps against +5 ps.
+- One buffer of timing-driven placement, ``place8092`` (BUFx2), drives
+  a net without a load in every stage from global placement to 1.3's and
+  1.4's final databases; sign-off passed with it, and nothing removes it.
 - Why the router ended a branch short of a small M4 pad in r18e was not
   found; r20's route stage avoided such taps and its one-piece check
   passed.

@@ -190,6 +190,10 @@ Open:
   them again. The route check reads the router's markers and antennas
   only; an open or a new shape on M5 to M7 is caught by the route stage's
   own comparison and by sign-off's routing and frozen checks.
+- One buffer of timing-driven placement, `place8092` (BUFx2), drives a
+  net without a load from global placement to the final databases of 1.3
+  and 1.4 (found in r20's views, `runs/r20_release.rst`); sign-off passed
+  with it, and the flow does not remove such buffers.
 - Small margins in r20: the own check's clock skew is 99.2 of 100 ps, the
   standard cells take 24.78 of their 24.9 mW at full load, and hold at FF
   is +8.5 ps (`u_sum.g_entry[11].key_q[45]_reg`), 3.5 ps over the
