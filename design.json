@@ -49,7 +49,8 @@
       "+test=backpressure",
       "+test=errors",
       "+test=resets",
-      "+test=review"
+      "+test=review",
+      "+test=bursts"
     ]
   },
   "spec": "doc/plan.rst",
