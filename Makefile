@@ -406,8 +406,8 @@ FORCE:
 # function checks, the flow through global placement with the floorplan
 # check and its fault case, the early constraint check on the placed
 # database, the root latency checks with their mutants, ECO 2's function
-# on its patched copy with its fault cases, and the fault case of ECO 2's DRC
-# window coverage.
+# on its patched copy with its fault cases, the fault case of ECO 2's DRC
+# window coverage, and ECO 3's function on its own copy with its fault cases.
 SIGNOFF_JOBS ?= 6
 test:
 	python3 -m pytest -q model/test_model.py
@@ -419,6 +419,7 @@ test:
 	signoff run signoff/bse.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff/early
 	$(MAKE) bench-latency bench-latency-fault
 	$(MAKE) eco2-test eco2-test-fault eco2-drc-coverage-fault
+	$(MAKE) eco3-test eco3-test-fault
 .PHONY: test
 
 # ROOT LATENCY
@@ -530,3 +531,11 @@ integration-tables-fault:
 # are patches applied to a copy under build/eco2; the layout stages work on
 # release 1.3's routed database.
 include eco/eco2_src.mk eco/eco2_test.mk eco/eco2.mk
+
+# ECO 3 (RELEASE 1.5)
+# The command unit keeps a TABLE payload word across the first reset edge,
+# table writes are issued and reach the table RAM whatever the reset, and
+# the result bursts go back to 16 beats. Its copy under build/eco3 takes ECO
+# 2's patches and then its own, and the layout stages work on release 1.4's
+# routed database.
+include eco/eco3_src.mk eco/eco3_test.mk
