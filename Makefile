@@ -193,7 +193,8 @@ spares-image: $(BUILD)/spares.png
 # SIGN-OFF
 # Every check of the signoff command on the final layout, then the
 # project's own checks, each a make target, then ECO 2 (release 1.4) on the
-# final database with its own sign-off. Each runs even when one before fails.
+# final database with its own sign-off, and ECO 3 (release 1.5) on ECO 2's
+# final database with its own. Each runs even when one before fails.
 OWN_CHECKS :=
 
 # OWN CHECKS
@@ -350,6 +351,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/route.png $(BUILD)/congestion.png $(BUILD
 	signoff run signoff/bse.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory eco3-signoff || status=1; \
 	exit $$status
 
 # REPORTS AND PICTURE
@@ -538,4 +540,4 @@ include eco/eco2_src.mk eco/eco2_test.mk eco/eco2.mk
 # the result bursts go back to 16 beats. Its copy under build/eco3 takes ECO
 # 2's patches and then its own, and the layout stages work on release 1.4's
 # routed database.
-include eco/eco3_src.mk eco/eco3_test.mk
+include eco/eco3_src.mk eco/eco3_test.mk eco/eco3.mk

@@ -1578,6 +1578,166 @@ compared by the route stage itself, so an open or a new shape on M5 is left
 to that stage and to sign-off.
 
 
+ECO 3: table writes across reset and 128-byte bursts
+====================================================
+
+Release 1.5 mends two faults of release 1.4 at its ports, in one change:
+
+- A TABLE payload word accepted on one of the last edges before reset kept
+  one or both of its entries out of the table. The command unit cleared its
+  word register on the first edge that samples rst_n low, before the
+  word's second entry was issued, and the table unit's RAM enable was held
+  off by the unit's own reset copy, which rises one edge later, so that a
+  write issued on that edge or the one before it was dropped. The table
+  keeps its contents through reset (interface specification, sections TABLE
+  and Reset), so every entry of an accepted word must be written.
+- Result bursts are 16 beats (128 bytes) again, as the requirements ask,
+  with at most 32 bursts a query.
+
+The RTL changes (``eco/eco3_rtl.patch``, applied after ECO 2's):
+
+- ``bse_cmd``: the word register keeps a TABLE payload word across the first
+  reset edge until its second entry is issued, takes no new word on that
+  edge, and is empty from the next. ``table_write`` follows ``table_entry``
+  whatever the reset.
+- ``bse_ltable``: reset holds reads off the RAM but never a write, so the
+  enable is ``table_write | (~rst & read_now)``.
+- ``bse_result``: ``beat`` counts 16 beats in four bits, ``bursts_left`` holds
+  32 bursts in five and is loaded with ``last_entry[8:4]``, and ``res_last``
+  is set on beat 16.
+
+We make it in metal only on release 1.4's routed database, with the spare
+cells of release 1.3 that ECO 2 left free, and hold the masks of M5 to M7 and
+of the vias up to them, as in ECO 2. The change needs no new flop: the fourth
+beat bit takes the flop that held the sixth burst bit, which the unit's own
+gated clock already reaches and which keeps its scan slot. Its logic fits in
+18 spares of six types beside the command and result units, and four gate
+inputs tied to a group's high net. New cells placed from the patched
+synthesis would change the base layers and the placement of 1.4, and the
+placement stage that ECO 1 used left the mainline with release 1.2.
+
+Edit
+----
+
+In the result unit the wrap of the three-bit beat count is the net of
+``_67990_`` (``~(beat[0] & beat[1] & load)``) together with ``beat[2]``. The
+edit takes ``bursts_left[5]_reg`` as ``beat[3]`` (its instance keeps its
+name), makes the old burst bit read as 0 in every gate that read it, puts
+``beat[3]`` into the wrap wherever burst, packing and ``res_last`` logic
+uses it, and keeps the old wrap for ``beat[2]`` itself. The burst load
+moves down one bit: on ``drain_start`` each ``bursts_left[i]`` takes the
+value that synthesis formed for bit i+1, and otherwise its own next value.
+
+.. list-table:: Result unit
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - pin or spare
+     - before
+     - after
+   * - ``_48077_/A``, ``_68423_/A2``, ``_68424_/B``
+     - ``bursts_left[5]_reg/QN``
+     - a group's high net (the old sixth burst bit reads 0)
+   * - OR2x2 ``eco3_wrap_n``
+     - spare
+     - ``~beat[2] | _67990_``, no wrap of the low three bits
+   * - XOR2xp5 ``eco3_beat3_toggle``, AND2x2 ``eco3_beat3_next``
+     - spares
+     - ``beat[3]`` toggles on that wrap, cleared by reset and ``drain_start``
+       (``_66944_``), into ``bursts_left[5]_reg/D``
+   * - AND2x2 ``eco3_beat2_hold``
+     - spare
+     - the old wrap with ``~drain_start``, into ``_81343_/B`` (``beat[2]``)
+   * - OR2x2 ``eco3_beat_high_n``
+     - spare
+     - ``~(beat[2] & beat[3])``, into ``_81489_/A`` (``res_last``), ``_79470_/A``
+       (``packing_done``) and ``_68412_/A1`` (burst count hold)
+   * - AOI22 or OAI22, then INVx2, ``eco3_burst_load<i>`` for i = 0 to 4
+     - spares
+     - ``drain_start ? D(bursts_left[i+1]) : D(bursts_left[i])`` into
+       ``bursts_left[i]_reg/D``
+
+.. list-table:: Command and table units
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - pin or spare
+     - before
+     - after
+   * - ``_67041_/A`` (``table_write_reg`` D)
+     - ``~cmd_rst``
+     - a group's high net
+   * - OR2x2 ``eco3_word_kept``, AND2x2 ``eco3_word_valid_next``
+     - spares
+     - ``~cmd_rst & (D(word_valid) | _81512_)``, where ``_81512_`` is the
+       condition that keeps a TABLE payload word for its second entry, into
+       ``word_valid_reg/D``
+   * - OR2x2 ``eco3_chip_enable``
+     - spare
+     - ``table_write | chip_enable``, into the RAM's ``ce_in``
+
+``eco/eco3_netlist.tcl`` checks this structure on the start database first:
+the gates, their types and the sources of their inputs through buffers,
+every register's D source, and the loads of ``bursts_left[5]_reg/QN`` (the
+three tied pins and one scan input). It stops with the difference
+otherwise. The spares come from the access check of ECO 2, extended to every
+type used, and are chosen cheapest first by the distance from their pins to
+the pins they will share a net with, counting the spares already chosen for
+their neighbours in the edit. A spare input joins the net of its signal's
+buffer tree nearest to it. No cell is added, removed, moved or resized.
+
+Flow and checks
+---------------
+
+The stages are ECO 2's (access, netlist, masks, check before routing,
+routing rounds, final views), run by ``eco/eco3.mk`` on
+``build/eco2/6_final.odb`` into ``build/eco3``, with the scripts of ECO 2
+taking the stage's name from the environment. Sign-off at level
+``bse_eco3`` compares the patched synthesis of the copy in ``build/eco3/src``
+with the final netlist; ``bursts_left[5]_reg`` is matched to ``beat[3]`` by
+function. The fault cases of the stages are ECO 2's with ECO 3's nets.
+
+Targets
+-------
+
+Set before the first run; the timing, layout and deck limits are those of
+``bse``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - bound
+     - derivation
+   * - cells added, removed, moved, resized
+     - 0
+     - a metal-only change on spares placed in release 1.3
+   * - nets rerouted
+     - at most 625
+     - 1% of the block's signal nets; the edit changes about 30 nets and
+       makes 18
+   * - ports, pins, pin order, outline, clock tree, base layers
+     - as 1.4
+     - the flop taken for ``beat[3]`` keeps its clock net and scan slot
+   * - V4 to V7 and M5 to M7
+     - as 1.4
+     - held by the routing stage
+   * - setup and hold, every corner
+     - +5 ps
+     - the hand-off margin of ``bse``
+   * - power at TT
+     - at most 46.0 mW
+     - the specification's
+   * - spares used
+     - 18 and four tied pins
+     - every other spare tied, open and in place
+   * - own checks
+     - as 1.4's bars
+     - SLVT, gated share, scan chains and shift, clock tree, standard-cell
+       power and its ratios, four-state on the patched RTL
+
+
 Status
 ======
 

@@ -5,7 +5,12 @@ import sys
 from eco2_wires import load, wire_boxes
 
 eco = os.environ["ECO_DIR"]
-PINS = {"OR2x2": ("A", "B", "Y"), "BUFx4": ("A", "Y")}
+label = os.environ.get("ECO_NAME", "eco2")
+PINS = {
+    "OR2x2": ("A", "B", "Y"), "BUFx4": ("A", "Y"), "AND2x2": ("A", "B", "Y"), "XOR2xp5": ("A", "B", "Y"),
+    "INVx2": ("A", "Y"), "AOI22xp5": ("A1", "A2", "B1", "B2", "Y"), "OAI22xp5": ("A1", "A2", "B1", "B2", "Y"),
+}
+USED = os.environ.get("ECO_SPARE_CELLS", "OR2x2 BUFx4").split()   # the types that the edit may take
 CLEARANCE = 50                           # M2 line end to a via's centre, dbu
 MIN_TRACKS = 2                           # free tracks that each pin used needs
 
@@ -17,12 +22,12 @@ tracks = sorted(block.findTrackGrid(m2).getGridY())
 # SPARES AND THEIR PINS
 spares = []
 for inst in block.getInsts():
-    match = re.match(r"^(spare_\d+)_(or|buf)_\d+$", inst.getName())
+    match = re.match(r"^(spare_\d+)_[a-z]+_\d+$", inst.getName())
     cell = inst.getMaster().getName().split("_ASAP7")[0]
-    if match and cell in PINS:
+    if match and cell in USED:
         spares.append((inst, cell, match.group(1)))
 if not spares:
-    sys.exit("eco2 access: no spare OR2x2 or BUFx4 in the start database")
+    sys.exit(f"{label} access: no spare {' or '.join(USED)} in the start database")
 
 # M2 SHAPES BY TRACK
 # Every net's M2 wiring and via enclosures, the supply's too. A via on a
@@ -98,4 +103,4 @@ with open(f"{eco}/reports/spare_access.txt", "w") as listing:
     listing.write("\n".join(lines) + "\n")
 with open(f"{eco}/reports/spare_blocked.txt", "w") as listing:
     listing.write("".join(f"{name}\n" for name in sorted(blocked)))
-print(f"eco2 access: {len(spares)} spare OR2x2 and BUFx4, {len(blocked)} with a pin on fewer than {MIN_TRACKS} free M2 tracks")
+print(f"{label} access: {len(spares)} spare {' and '.join(USED)}, {len(blocked)} with a pin on fewer than {MIN_TRACKS} free M2 tracks")

@@ -1,8 +1,9 @@
 source flow/platform.tcl
 source flow/corners.tcl
 set eco $::env(ECO_DIR)
+set label [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco2"}]
 set margin_ps $::env(ECO_MARGIN_PS)
-read_db $eco/eco2_1_netlist.odb
+read_db $eco/${label}_1_netlist.odb
 set block [ord::get_db_block]
 set report [open $eco/reports/check.txt w]
 
@@ -32,7 +33,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
-lappend through _52374_/Y _52373_/Y
+
+# A cell whose input the edit moved onto a tie net is on no ECO net, so it
+# is named in ECO_THROUGH, as a pin or as a cell whose outputs are taken.
+if {[info exists ::env(ECO_THROUGH)]} {
+  set named $::env(ECO_THROUGH)
+} else {
+  set named {_52374_/Y _52373_/Y}
+}
+foreach entry $named {
+  if {[string first / $entry] >= 0} {
+    lappend through $entry
+    continue
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} $entry]]
+  if {$inst eq "NULL"} {
+    puts "$label check: cell $entry of ECO_THROUGH is not in the database"
+    exit 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend through "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
 foreach name $eco_nets {
   set net [$block findNet [string map {[ \\[ ] \\]} $name]]
   foreach iterm [$net getITerms] {
@@ -131,7 +155,7 @@ report_checks -through [get_pins $through] -path_delay max -scenes slow -group_p
 report_checks -through [get_pins $through] -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} > $eco/reports/check_hold.txt
 close $report
-puts "eco2 check: [llength $eco_nets] nets and [llength $through] driver pins, $misses misses"
+puts "$label check: [llength $eco_nets] nets and [llength $through] driver pins, $misses misses"
 if {$misses > 0} {
   exit 1
 }

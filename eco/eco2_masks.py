@@ -4,6 +4,7 @@ import sys
 from eco2_wires import load, shape_via, wire_shapes
 
 eco = os.environ["ECO_DIR"]
+label = os.environ.get("ECO_NAME", "eco2")
 HELD = ("M5", "M6", "M7")
 
 _, block = load(os.environ["START_ODB"])
@@ -15,13 +16,13 @@ for line in open(f"{eco}/reports/netlist_nets.txt"):
     if kind == "changed":
         names.append(name)
 if not names:
-    sys.exit("eco2 masks: no changed net listed")
+    sys.exit(f"{label} masks: no changed net listed")
 
 rows = []
 for name in names:
     net = block.findNet(name.replace("[", "\\[").replace("]", "\\]")) or block.findNet(name)
     if net is None:
-        sys.exit(f"eco2 masks: net {name} is not in the start database")
+        sys.exit(f"{label} masks: net {name} is not in the start database")
     wire = net.getWire()
     if wire is None:
         continue
@@ -44,5 +45,5 @@ with open(f"{eco}/reports/masks.txt", "w") as listing:
         wiring = " ".join(f"{layer}:{length / dbu:.2f}" for layer, length in sorted(lengths.items())) or "-"
         cuts = " ".join(f"{via}:{count}" for via, count in sorted(vias.items())) or "-"
         listing.write(f"{name} {wiring} {cuts}\n")
-print(f"eco2 masks: {len(rows)} of {len(names)} changed nets have shapes on M5 to M7 in the start database: "
+print(f"{label} masks: {len(rows)} of {len(names)} changed nets have shapes on M5 to M7 in the start database: "
       + (", ".join(name for name, _, _ in rows) or "none"))

@@ -8,6 +8,7 @@ import openroad
 from eco2_wires import load, via_boxes, wire_boxes, wire_shapes
 
 eco = os.environ["ECO_DIR"]
+label = os.environ.get("ECO_NAME", "eco2")
 threads = int(os.environ.get("THREADS", "4"))
 report = open(f"{eco}/reports/route.txt", "w")
 
@@ -28,7 +29,7 @@ def log(text):
 
 
 def fail(text):
-    log(f"eco2 route: {text}")
+    log(f"{label} route: {text}")
     sys.exit(1)
 
 
@@ -360,7 +361,7 @@ def trim(segment, gone, others):
 
 # CHANGED NETS
 _, start_block = load(os.environ["START_ODB"])
-patched_db, patched_block = load(os.environ.get("ECO_ROUTE_IN", f"{eco}/eco2_1_netlist.odb"))
+patched_db, patched_block = load(os.environ.get("ECO_ROUTE_IN", f"{eco}/{label}_1_netlist.odb"))
 patched_tech = patched_db.getTech()
 dbu = patched_block.getDbUnitsPerMicron()
 
@@ -407,9 +408,9 @@ if not changed:
     fail("no net changed")
 
 # The decoder gives Python no patch, so patches are read from a DEF
-odb.write_def(patched_block, f"{eco}/eco2_route_in.def")
+odb.write_def(patched_block, f"{eco}/{label}_route_in.def")
 names = {plain(net.getName()) for net, _, _, _ in changed}
-patches_in = def_patches(f"{eco}/eco2_route_in.def", names)
+patches_in = def_patches(f"{eco}/{label}_route_in.def", names)
 
 kept = {}        # net name: items kept
 whole = []       # nets routed whole: new nets, and nets left with no wiring
@@ -549,7 +550,7 @@ if os.path.exists(obstruction_file):
             obstructions.append((fields[0], tuple(float(value) for value in fields[1:5])))
     log(f"obstructions from earlier rounds' markers: {len(obstructions)}")
 
-odb.write_def(patched_block, f"{eco}/eco2_route_scratch_in.def")
+odb.write_def(patched_block, f"{eco}/{label}_route_scratch_in.def")
 
 # SCRATCH SESSION
 tech = openroad.Tech()
@@ -558,11 +559,11 @@ tcl = design.evalTclString
 tcl("source flow/platform.tcl")
 tcl("read_lef $tech_lef")
 tcl("foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }")
-tcl(f"read_def {eco}/eco2_route_scratch_in.def")
+tcl(f"read_def {eco}/{label}_route_scratch_in.def")
 scratch_block = openroad.get_db_block()
 scratch_db = scratch_block.getDataBase()
 scratch_tech = openroad.get_db_tech()
-held_patches = def_patches(f"{eco}/eco2_route_scratch_in.def")
+held_patches = def_patches(f"{eco}/{label}_route_scratch_in.def")
 
 # HELD NETS
 # Held shapes are special wires for the global router and obstructions for
@@ -621,14 +622,14 @@ for inst in list(scratch_block.getInsts()):
 
 # TAP CELLS
 # A temporary block cell whose pin is the tap
-tap_library = odb.dbLib_create(scratch_db, "eco2_taps", scratch_tech, "/")
+tap_library = odb.dbLib_create(scratch_db, f"{label}_taps", scratch_tech, "/")
 branch_nets = {}
 for number, ((name, tap_index), tap) in enumerate(sorted(taps.items())):
     x0 = min(box[1] for box in tap["boxes"]) - TAP_MARGIN
     y0 = min(box[2] for box in tap["boxes"]) - TAP_MARGIN
     x1 = max(box[3] for box in tap["boxes"]) + TAP_MARGIN
     y1 = max(box[4] for box in tap["boxes"]) + TAP_MARGIN
-    master = odb.dbMaster_create(tap_library, f"eco2_tap_{number}")
+    master = odb.dbMaster_create(tap_library, f"{label}_tap_{number}")
     master.setType("BLOCK")
     master.setWidth(x1 - x0)
     master.setHeight(y1 - y0)
@@ -637,17 +638,17 @@ for number, ((name, tap_index), tap) in enumerate(sorted(taps.items())):
     for layer, bx0, by0, bx1, by1 in tap["boxes"]:
         odb.dbBox_create(pin, scratch_tech.findLayer(layer), bx0 - x0, by0 - y0, bx1 - x0, by1 - y0)
     master.setFrozen()
-    inst = odb.dbInst_create(scratch_block, master, f"eco2_tap_{number}")
+    inst = odb.dbInst_create(scratch_block, master, f"{label}_tap_{number}")
     inst.setLocation(x0, y0)
     inst.setPlacementStatus("FIRM")
-    branch = odb.dbNet_create(scratch_block, f"eco2_branch_{number}")
+    branch = odb.dbNet_create(scratch_block, f"{label}_branch_{number}")
     inst.findITerm("T").connect(branch)
     for key in tap["pins"]:
         cell, pin_name = key.rsplit("/", 1)
         iterm = scratch_block.findInst(cell).findITerm(pin_name)
         iterm.disconnect()
         iterm.connect(branch)
-    branch_nets[branch.getName()] = (name, f"eco2_tap_{number}")
+    branch_nets[branch.getName()] = (name, f"{label}_tap_{number}")
 
 die = scratch_block.getDieArea()
 x1, y1, x2, y2 = route_region
@@ -699,7 +700,7 @@ for layer, box, _ in held_shapes:
 log(f"held shapes near the guides: {near} of {len(held_shapes)}")
 iterations = os.environ.get("ECO_DROUTE_ITERATIONS", "$droute_end_iteration")
 tcl(f"detailed_route -droute_end_iter {iterations} -output_drc {eco}/reports/route_drc.rpt -verbose 1")
-tcl(f"write_def {eco}/eco2_route_scratch.def")
+tcl(f"write_def {eco}/{label}_route_scratch.def")
 
 # ROUTER MARKERS
 own = set(whole) | set(branch_nets)
@@ -764,7 +765,7 @@ def patched_via(via):
     return found
 
 
-routed_patches = def_patches(f"{eco}/eco2_route_scratch.def")
+routed_patches = def_patches(f"{eco}/{label}_route_scratch.def")
 new_items = {}
 unrouted = []
 for source_name in sorted(own):
@@ -885,7 +886,7 @@ with open(f"{eco}/reports/route_box.txt", "w") as listing:
     listing.write(" ".join(str(value) for value in (
         min(box[0] for box in corners) - edge, min(box[1] for box in corners) - edge,
         max(box[2] for box in corners) + edge, max(box[3] for box in corners) + edge)) + "\n")
-odb.write_db(patched_db, os.environ.get("ECO_ROUTE_OUT", f"{eco}/eco2_2_route.odb"))
+odb.write_db(patched_db, os.environ.get("ECO_ROUTE_OUT", f"{eco}/{label}_2_route.odb"))
 if markers:
     with open(obstruction_file, "a") as handle:
         for layer, box, _ in obstructed:

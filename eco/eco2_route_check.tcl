@@ -1,7 +1,8 @@
 source flow/platform.tcl
 set eco $::env(ECO_DIR)
+set label [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco2"}]
 set_thread_count $::env(THREADS)
-read_db $eco/eco2_2_route.odb
+read_db $eco/${label}_2_route.odb
 
 # ROUTER'S CHECKER
 # It works in tiles of 7 gcells and can miss a marker on a tile's edge, so it
@@ -45,7 +46,7 @@ foreach line $lines {
   }
   if {![regexp {^\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)$} $line -> x1 y1 x2 y2 layer]} {
     if {[string trim $line] ne ""} {
-      puts "eco2 route check: line not understood: $line"
+      puts "$label route check: line not understood: $line"
       exit 1
     }
     continue
@@ -66,7 +67,7 @@ foreach line $lines {
   }
   dict set blocked $obstruction 1
   incr markers
-  puts "eco2 route check: $type on $layer at $x1 $y1 of [join $nets {, }]"
+  puts "$label route check: $type on $layer at $x1 $y1 of [join $nets {, }]"
 }
 
 # ANTENNAS
@@ -74,21 +75,21 @@ set antenna_misses 0
 dict for {name -} $rerouted {
   set net [$block findNet [string map {[ \\[ ] \\]} $name]]
   if {$net eq "NULL"} {
-    puts "eco2 route check: rerouted net $name is not in the database"
+    puts "$label route check: rerouted net $name is not in the database"
     exit 1
   }
   set count [check_antennas -net [$net getName]]
   if {![string is integer -strict $count]} {
-    puts "eco2 route check: the antenna check of net $name returned \"$count\""
+    puts "$label route check: the antenna check of net $name returned \"$count\""
     exit 1
   }
   if {$count > 0} {
-    puts "eco2 route check: net $name breaks the antenna rule"
+    puts "$label route check: net $name breaks the antenna rule"
     incr antenna_misses
   }
 }
 
-puts "eco2 route check: $markers markers on rerouted nets in $box, $antenna_misses nets over the antenna ratio"
+puts "$label route check: $markers markers on rerouted nets in $box, $antenna_misses nets over the antenna ratio"
 set listing [open $eco/reports/route.txt a]
 puts $listing "router check: $markers markers on rerouted nets; antenna check: $antenna_misses nets over the ratio"
 close $listing

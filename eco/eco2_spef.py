@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
+import os
 import sys
 
 start_path, estimate_path, listing, target = sys.argv[1:5]
+label = os.environ.get("ECO_NAME", "eco2")
 wanted = {line.split()[-1].replace("\\", "") for line in open(listing) if line.strip()}
 
 
@@ -15,7 +17,7 @@ def units(path):
             if line.startswith("*D_NET"):
                 break
     if set(found) != {"*C_UNIT", "*R_UNIT"}:
-        sys.exit(f"eco2_spef: no capacitance or resistance unit in {path}")
+        sys.exit(f"{label}_spef: no capacitance or resistance unit in {path}")
     return found
 
 
@@ -82,5 +84,5 @@ with open(start_path) as spef, open(target, "w") as out:
                 keep = False
 missing = sorted(wanted - taken)
 if missing:
-    sys.exit(f"eco2_spef: {len(missing)} listed nets have no estimate: {' '.join(missing[:10])}")
-print(f"eco2_spef: {target}: {dropped} extracted nets replaced and {len(taken) - dropped} new nets added from the estimates")
+    sys.exit(f"{label}_spef: {len(missing)} listed nets have no estimate: {' '.join(missing[:10])}")
+print(f"{label}_spef: {target}: {dropped} extracted nets replaced and {len(taken) - dropped} new nets added from the estimates")

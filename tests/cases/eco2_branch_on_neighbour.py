@@ -1,6 +1,7 @@
-# The longest M3 segment of the ECO's new net eco2_k_zero gets a copy on the
-# nearest M3 wire of another net, as if the branch had been spliced one
-# track over, which shorts the two nets.
+# The longest M3 segment of an ECO's new net (eco2_k_zero, or the one of
+# FAULT_NETS with the longest) gets a copy on the nearest M3 wire of another
+# net, as if the branch had been spliced one track over, which shorts the
+# two nets.
 import os
 import sys
 
@@ -9,7 +10,7 @@ import odb
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "eco"))
 from eco2_wires import wire_shapes  # noqa: E402
 
-NET = "eco2_k_zero"
+CANDIDATES = os.environ.get("FAULT_NETS", "eco2_k_zero").split()
 OVERLAP = 500                            # shared run along y, dbu
 
 database = odb.dbDatabase.create()
@@ -30,13 +31,18 @@ def segments(net):
     return found
 
 
-ours = block.findNet(NET)
-if ours is None:
-    sys.exit(f"eco2_branch_on_neighbour: no net {NET} in {os.environ['FAULT_IN']}")
-own = segments(ours)
-if not own:
-    sys.exit(f"eco2_branch_on_neighbour: {NET} has no M3 segment")
-x0, y0, x1, y1 = max(own, key=lambda box: box[3] - box[1])
+longest = None
+for name in CANDIDATES:
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"eco2_branch_on_neighbour: no net {name} in {os.environ['FAULT_IN']}")
+    for box in segments(net):
+        if longest is None or box[3] - box[1] > longest[0]:
+            longest = (box[3] - box[1], net, box)
+if longest is None:
+    sys.exit(f"eco2_branch_on_neighbour: {' '.join(CANDIDATES)} have no M3 segment")
+_, ours, (x0, y0, x1, y1) = longest
+NET = ours.getName()
 
 # Nearest M3 wire of another signal net beside that segment
 best = None

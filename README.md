@@ -359,9 +359,9 @@ pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, heap unit bench, the four-state reset check and its fault case, signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with the floorplan check and its fault case, signoff's early check on the placed database, the root latency checks with their mutants, and ECO 2's tests on its patched copy with their fault case |
+| `make test` | the test command: model tests, heap unit bench, the four-state reset check and its fault case, signoff's lock, design, bench, coverage and mutant checks, the flow through global placement with the floorplan check and its fault case, signoff's early check on the placed database, the root latency checks with their mutants, ECO 2's tests on its patched copy with their fault case, and ECO 3's tests on its own copy with their fault case |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages; each reruns when its inputs' content changes |
-| `make signoff` | rebuilds what changed through GDS, then runs `signoff run signoff/bse.toml` and every own check with its fault case, then ECO 2 on the final database and its sign-off (`make eco2-signoff`); `RECORD=1` records both levels in `runs/signoff.csv` |
+| `make signoff` | rebuilds what changed through GDS, then runs `signoff run signoff/bse.toml` and every own check with its fault case, then ECO 2 on the final database and its sign-off (`make eco2-signoff`), then ECO 3 on ECO 2's final database and its sign-off (`make eco3-signoff`); `RECORD=1` records the three levels in `runs/signoff.csv` |
 | `make eco1`, `make eco1-signoff`, `make eco1-views`, `make eco1-test` | at c886c18 only: ECO 1 (release 1.1) on 1.0.1's final database, its sign-off at `bse_eco1`, its views and its tests on the patched copy |
 | `scripts/drc_seeds.sh FIRST LAST [PARALLEL] [JOBS] [LEVEL] [ECO_WINDOWS]` | sign-off's drc on the level's GDS (`bse` by default) with more seeds, each in its own folder, then the table of windows drawn (`scripts/drc_windows.py`) and, given a list of windows, the check that each of them was drawn (`scripts/drc_coverage.py`) |
 | `make cts-power` | standard-cell power at full load on the tree stage's database with placement parasitics; the flow stops before routing above 24.2 mW |
@@ -372,6 +372,12 @@ pytest.
 | `make check-spares-eco2` | the spare check on the ECO's database: the spares that the edit lists as used, every other spare tied and open, every spare at its start place and master (`check-spares-eco2-fault` must see an unlisted spare driving a net rejected) |
 | `make eco2-netlist-fault eco2-check-fault eco2-route-check-fault` | the ECO's edit, pre-route check and route check each seen to fail on a corrupted copy of its input (run by `make eco2-signoff`) |
 | `make eco2-views` | 1.4's hand-off views from the ECO's final database in `build/eco2/views`, read back |
+| `make eco3-test`, `make eco3-test-fault` | ECO 3's tests on the copy in `build/eco3/src`, which takes ECO 2's patches and then ECO 3's, with the table writes across reset (`+test=reset_table_write` in `tb/run.sh`, whose plays sign-off's list runs in `+test=resets`), and their fault cases on release 1.4's RTL (run by `make test`) |
+| `make eco3`, `make eco3-signoff` | ECO 3 (release 1.5) on release 1.4's final database (`build/eco2/6_final.odb`, or `ECO3_START`) to GDS, and its sign-off at `bse_eco3` with the own checks on the ECO's database |
+| `make eco3-masks` | ECO 3's GDS against 1.4's layer by layer, into `build/eco3/reports/masks_changed.txt`, with the DRC windows that hold a change in `eco_windows.txt` (`eco3-masks-fault` must see a GDS without a change rejected) |
+| `make eco3-drc-seeds FIRST=N LAST=M` | sign-off's drc at `bse_eco3` with seeds N to M, then the check that every window of ECO 3's `eco_windows.txt` has been drawn on its GDS |
+| `make check-spares-eco3` | the spare check on ECO 3's database, with the spares that ECO 2's and ECO 3's netlist stages list as used (`check-spares-eco3-fault` must see an unlisted spare driving a net rejected) |
+| `make eco3-views` | 1.5's hand-off views from ECO 3's final database in `build/eco3/views`, read back |
 | `make power-groups` | splits sign-off's power folder by group (macro clock pins, assumed macro power, clock tree, flop clock pins, other cells, leakage) and by the stage that made each cell, into `build/bse/reports/power_groups.txt` (`power-groups-fault` must see a truncated table rejected) |
 | `make hold-classes` | counts hold repair's cells by the class of path they delay (scan chain links, each unit, ports, clock-gate enables, shared), with area and leakage at TT, into `build/bse/reports/hold_classes.txt`; `OWN_ODB` picks the database |
 | `make bank-gates-image` | the routed picture with the 16 bank clock gates marked, `build/bse/bank_gates.png` |
@@ -396,9 +402,9 @@ pytest.
 | `tb/` | top-level testbench and heap unit bench |
 | `tests/cases/` | generated test inputs and expected results |
 | `flow/` | Yosys and OpenROAD scripts, settings by stage, SDC |
-| `signoff/` | sign-off configurations (`bse`, `bse_eco1`, `bse_eco2`) and the locked limits |
-| `eco/` | ECO 2: its patches, stage scripts and make rules (ECO 1's are at c886c18) |
-| `designs/` | the design file of ECO 1's patched copy, as used at c886c18 |
+| `signoff/` | sign-off configurations (`bse`, `bse_eco1`, `bse_eco2`, `bse_eco3`) and the locked limits |
+| `eco/` | ECO 2 and ECO 3: their patches, stage scripts and make rules (ECO 1's are at c886c18) |
+| `designs/` | the design files of the ECOs' patched copies (ECO 1's as used at c886c18) |
 | `scripts/` | the project's own checks |
 | `doc/` | plan, interface, design review, verification and integration notes |
 | `runs/` | run table, run records and pictures |
