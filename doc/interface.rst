@@ -398,7 +398,8 @@ Command state machine
 In IDLE and QUERY cmd_ready may also be 0 for single cycles, for example
 between two TABLE payload words, since the table takes one entry per cycle. The
 host must not depend on cmd_ready timing. cmd_ready rises no later than 256
-cycles after the sweep starts.
+cycles after the final beat of a query is accepted, or after the first edge
+that samples rst_n high.
 
 Legal packets
 -------------

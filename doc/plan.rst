@@ -994,7 +994,8 @@ The sustained workload of the testbench prints ``FIGURE docs_per_cycle``. It is
 the number of documents consumed by the merge divided by the cycles they took,
 over a window that starts once the heap holds k entries and 4k documents have
 been merged, and ends at the last posting. Skipped documents count as
-consumed. The goal is 1.0.
+consumed. The goal is 1.0. The workload has k = 64. With random scores the
+merge issues one document per cycle from max(4k, 256) documents on, for any k.
 
 
 Host rules

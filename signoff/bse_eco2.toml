@@ -98,7 +98,7 @@ sources.VSS = [
 start = "build/bse/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7"]
-reason = "ECO 2 is a metal-only change on release 1.3's database: the base layers, placement and fill stay as they are, and M5 to M7 with every via layer that reaches them (V4 to V7) are held, so that only the masks from M1 to V3 change"
+reason = "ECO 2 is a metal-only change on release 1.3's database: the base layers, placement and fill stay as they are, and M5 to M7 with every via layer that reaches them (V4 to V7) are held, so that only the masks from M1 to M4 change"
 
 # Targets of the ECO. The spare cells are already placed, so no cell is added,
 # removed, moved or resized; a gate whose function goes away stays in place.
