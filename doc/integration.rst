@@ -72,7 +72,7 @@ At the result port, 1.1 differs from 1.0 only in the burst length: 8 beats a
 burst, ``res_last`` on beat 8, up to 64 bursts a query, a query without
 results returns one burst of 8 padding beats, and the error flag clears when
 beat 8 of the final burst is accepted (interface specification, section
-Bursts in release 1.0). A NoC port that takes bursts of 64 bytes needs 1.1.
+Bursts in releases 1.1 to 1.4). A NoC port that takes bursts of 64 bytes needs 1.1.
 Release 1.1 keeps 1.0.1's outline, pins, pin order, placement and clock
 tree. Its new register (``u_result.bursts_left[5]_reg``) takes the scan slot
 of the register it replaces (``u_result.beat[3]_reg``), so every scan chain

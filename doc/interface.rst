@@ -9,11 +9,11 @@ its first stage and every output comes straight from a flop.
 
 This document gives what is seen at the ports. The function, the arithmetic
 and the pipeline behind them are in the Shaunavon-BSE plan. Its rules are
-those of release 1.1 and later, whose result bursts are 8 beats long.
-Releases 1.0 and 1.0.1 sent bursts of 16 beats; the section Bursts in
-release 1.0 lists every difference. Release 1.4 adds one rule, by which an
-OPEN with k 0 opens the query with k = 511. It is marked as 1.4's where it
-stands.
+those of release 1.5, whose result bursts are 16 beats (128 bytes) long, as
+were those of releases 1.0 and 1.0.1. Releases 1.1 to 1.4 sent bursts of 8
+beats; the section Bursts in releases 1.1 to 1.4 lists every difference.
+Release 1.4 adds one rule, by which an OPEN with k 0 opens the query with
+k = 511. It is marked as 1.4's where it stands.
 
 
 Ports
@@ -117,7 +117,7 @@ Ports
      - out
      - 1
      - east
-     - set on beat 8 of every burst
+     - set on beat 16 of every burst
 
 In func mode scan_en is held at 0 and scan_in is ignored.
 
@@ -393,7 +393,7 @@ Command state machine
      - 0
      - 0
      - beats
-     - beat 8 of the final burst accepted, to SWEEP
+     - beat 16 of the final burst accepted, to SWEEP
 
 In IDLE and QUERY cmd_ready may also be 0 for single cycles, for example
 between two TABLE payload words, since the table takes one entry per cycle. The
@@ -501,19 +501,19 @@ excluded.
    * - rule
      - value
    * - beats per burst
-     - 8 (64 bytes)
+     - 16 (128 bytes)
    * - bursts per query
-     - max(1, ceil(n / 8)), at most 64 (k = 511)
+     - max(1, ceil(n / 16)), at most 32 (k = 511)
    * - res_last
-     - 1 on beat 8 of every burst, 0 otherwise
+     - 1 on beat 16 of every burst, 0 otherwise
    * - bursts before the final one
-     - 8 entries each, bits 62 and 61 are 0
+     - 16 entries each, bits 62 and 61 are 0
    * - final burst
-     - the remaining entries, then padding beats up to 8
+     - the remaining entries, then padding beats up to 16
    * - padding beat
      - bit 63 is 0, bit 62 is 1, bit 61 is the error flag, every other bit 0
    * - query with no results
-     - one burst of 8 padding beats
+     - one burst of 16 padding beats
 
 Beats of a burst, and bursts of a query, may be separated by idle cycles with
 res_valid at 0. While res_ready is 0, res_valid and res_data hold.
@@ -524,40 +524,33 @@ Error flag
 The error flag is sticky. Any error of the section Command state machine sets
 it. It is reported on every beat of the final burst of the next query to
 return results, which is the query during which it was raised, or the next
-one if it was raised in IDLE. It is cleared when beat 8 of that burst is
+one if it was raised in IDLE. It is cleared when beat 16 of that burst is
 accepted, and by reset.
 
-Bursts in release 1.0
----------------------
+Bursts in releases 1.1 to 1.4
+-----------------------------
 
-Releases 1.0 and 1.0.1 differ from 1.1 only in the burst length. The order of
-results, the beat format, the padding beat, the error flag, the handshake and
-reset are the same.
+Releases 1.1 to 1.4 differ from the rules above only in the burst length. The
+order of results, the beat format, the padding beat, the error flag, the
+handshake and reset are the same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 60
 
    * - rule
-     - 1.0 and 1.0.1
-     - 1.1
+     - 1.1 to 1.4
    * - beats per burst
-     - 16 (128 bytes)
      - 8 (64 bytes)
    * - bursts per query
-     - max(1, ceil(n / 16)), at most 32
      - max(1, ceil(n / 8)), at most 64
    * - res_last
-     - beat 16 of every burst
      - beat 8 of every burst
    * - final burst
-     - remaining entries, padding up to 16
      - remaining entries, padding up to 8
    * - query with no results
-     - one burst of 16 padding beats
      - one burst of 8 padding beats
    * - error flag cleared, state to SWEEP
-     - beat 16 of the final burst accepted
      - beat 8 of the final burst accepted
 
 

@@ -91,7 +91,8 @@ CLOSE waits until every active stream's last posting has been popped by the
 merge and the pipeline, candidate queue and heap are empty. The heap is then
 drained lowest key first by replacing the root with DRAINED (all ones) k times.
 EMPTY entries are skipped and the real ones are packed into result bursts of
-8 beats (64 bytes) in release 1.1, 16 beats (128 bytes) in 1.0 (see ECO 1). The last burst of a query is padded and flagged, so a
+16 beats (128 bytes); releases 1.1 to 1.4 sent 8 (see ECO 1 and ECO 3). The
+last burst of a query is padded and flagged, so a
 query with no results still returns one burst. A sweep then writes EMPTY to
 every heap entry before the next OPEN can be taken.
 
@@ -1039,7 +1040,7 @@ ECO 1: 64-byte result bursts
 
 The NoC's result channel takes bursts of at most 64 bytes from the chip's next
 revision, so release 1.1 sends bursts of 8 beats where 1.0 sent 16 (the
-interface specification, section Bursts in release 1.0). The change is made
+interface specification, section Bursts in releases 1.1 to 1.4). The change is made
 as a functional ECO on release 1.0.1's routed database, and the frozen design
 stays buildable as it is: ``rtl/`` is locked at 1.0, and ``make`` applies the
 patches in ``eco/`` to a copy of the RTL, model, benches and cases under

@@ -264,7 +264,7 @@ Release 1.4, the ECO part of run r20 (level `bse_eco2`; the limits are `bse`'s),
 ## ECO 1 (release 1.1)
 
 Release 1.1 shortens the result bursts from 16 beats to 8 (interface
-specification, section Bursts in release 1.0), as a functional ECO on
+specification, section Bursts in releases 1.1 to 1.4), as a functional ECO on
 1.0.1's routed database (plan, section ECO 1). At the release commit
 c886c18, `rtl/` stayed at 1.0; the patches in `eco/` are applied to a copy in
 `build/eco1/src`, synthesized by
