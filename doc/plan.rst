@@ -1613,8 +1613,8 @@ cells of release 1.3 that ECO 2 left free, and hold the masks of M5 to M7 and
 of the vias up to them, as in ECO 2. The change needs no new flop: the fourth
 beat bit takes the flop that held the sixth burst bit, which the unit's own
 gated clock already reaches and which keeps its scan slot. Its logic fits in
-18 spares of six types beside the command and result units, and four gate
-inputs tied to a group's high net. New cells placed from the patched
+11 spares of four types beside the command and result units, five gate
+inputs tied to a group's high net and two inputs moved to other nets. New cells placed from the patched
 synthesis would change the base layers and the placement of 1.4, and the
 placement stage that ECO 1 used left the mainline with release 1.2.
 
@@ -1626,9 +1626,16 @@ In the result unit the wrap of the three-bit beat count is the net of
 edit takes ``bursts_left[5]_reg`` as ``beat[3]`` (its instance keeps its
 name), makes the old burst bit read as 0 in every gate that read it, puts
 ``beat[3]`` into the wrap wherever burst, packing and ``res_last`` logic
-uses it, and keeps the old wrap for ``beat[2]`` itself. The burst load
-moves down one bit: on ``drain_start`` each ``bursts_left[i]`` takes the
-value that synthesis formed for bit i+1, and otherwise its own next value.
+uses it, and keeps the old wrap for ``beat[2]`` itself.
+
+The burst load moves down one bit, from ``last_entry[i+3]`` to
+``last_entry[i+4]``. Each bit's load value enters its D logic at one gate
+input that counts only under ``drain_start`` (beside ``_68422_``, the load
+enable, or ``~drain_start`` on another input), so the edit changes that
+input and leaves the rest of the bit's logic, whose late input is the beat
+wrap from ``res_ready``, as it is. A multiplexer at each D pin instead took
+setup at SS to -53.9 ps in the pre-route check, on the path from
+``res_ready`` through the wrap.
 
 .. list-table:: Result unit
    :header-rows: 1
@@ -1654,10 +1661,25 @@ value that synthesis formed for bit i+1, and otherwise its own next value.
      - spare
      - ``~(beat[2] & beat[3])``, into ``_81489_/A`` (``res_last``), ``_79470_/A``
        (``packing_done``) and ``_68412_/A1`` (burst count hold)
-   * - AOI22 or OAI22, then INVx2, ``eco3_burst_load<i>`` for i = 0 to 4
-     - spares
-     - ``drain_start ? D(bursts_left[i+1]) : D(bursts_left[i])`` into
-       ``bursts_left[i]_reg/D``
+   * - ``_68451_/B2`` (bit 0)
+     - ``_28752_`` (``last_entry[3]``)
+     - ``_28747_`` (``last_entry[4]``); ``_68450_`` is left without a load
+   * - INVx2 ``eco3_last_entry5`` (bit 1)
+     - spare
+     - ``~_28739_`` (``last_entry[5]``), into ``_68446_/A2``
+   * - AND2x2 ``eco3_last_entry6_n`` (bit 2)
+     - spare
+     - ``_28723_ & _28734_`` (``~last_entry[6]``), into ``_68436_/C``
+   * - INVx2 ``eco3_last_entry7_n`` (bit 3)
+     - spare
+     - ``~_28725_`` (``~last_entry[7]``), into ``_68430_/A1`` with ``A2`` on a
+       high net
+   * - ``_68426_/A1`` (bit 4)
+     - ``_28725_`` (``last_entry[7]``)
+     - ``_30189_`` (``last_entry[8]``)
+
+The old D logic of ``bursts_left[5]`` (``_81209_`` and its cone) is left
+without a load, and stays in place.
 
 .. list-table:: Command and table units
    :header-rows: 1
@@ -1682,7 +1704,10 @@ value that synthesis formed for bit i+1, and otherwise its own next value.
 the gates, their types and the sources of their inputs through buffers,
 every register's D source, and the loads of ``bursts_left[5]_reg/QN`` (the
 three tied pins and one scan input). It stops with the difference
-otherwise. The spares come from the access check of ECO 2, extended to every
+otherwise. Sign-off's equivalence check proves the edit as a whole,
+the ``last_entry`` bits of the nets named above among it. A pin behind
+buffers of its own, such as a D pin behind a hold buffer, is moved at the
+first of them, so that hold repair's delay stays in the path. The spares come from the access check of ECO 2, extended to every
 type used, and are chosen cheapest first by the distance from their pins to
 the pins they will share a net with, counting the spares already chosen for
 their neighbours in the edit. A spare input joins the net of its signal's
@@ -1717,8 +1742,8 @@ Set before the first run; the timing, layout and deck limits are those of
      - a metal-only change on spares placed in release 1.3
    * - nets rerouted
      - at most 625
-     - 1% of the block's signal nets; the edit changes about 30 nets and
-       makes 18
+     - 1% of the block's signal nets; the edit changes about 20 nets and
+       makes 11
    * - ports, pins, pin order, outline, clock tree, base layers
      - as 1.4
      - the flop taken for ``beat[3]`` keeps its clock net and scan slot
@@ -1732,7 +1757,7 @@ Set before the first run; the timing, layout and deck limits are those of
      - at most 46.0 mW
      - the specification's
    * - spares used
-     - 18 and four tied pins
+     - 11, with five tied pins and two moved inputs
      - every other spare tied, open and in place
    * - own checks
      - as 1.4's bars

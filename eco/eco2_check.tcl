@@ -17,6 +17,10 @@ set eco_nets {}
 set estimated {}
 foreach line [split [string trim [read [open $eco/reports/netlist_nets.txt]]] \n] {
   lassign $line kind name
+  # a net that the edit left without a load has no path and no estimate
+  if {$kind eq "loadless"} {
+    continue
+  }
   lappend estimated $name
   if {![string match spare_* $name]} {
     lappend eco_nets $name

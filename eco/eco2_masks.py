@@ -13,7 +13,7 @@ dbu = block.getDbUnitsPerMicron()
 names = []
 for line in open(f"{eco}/reports/netlist_nets.txt"):
     kind, name = line.split()
-    if kind == "changed":
+    if kind in ("changed", "loadless"):
         names.append(name)
 if not names:
     sys.exit(f"{label} masks: no changed net listed")

@@ -39,8 +39,9 @@ ECO3_MARGIN_PS := 5
 ECO3_ENV += START_SPEF=$(ECO3_START_SPEF) ECO_MARGIN_PS=$(ECO3_MARGIN_PS)
 
 # A cell whose input the edit ties off is on no ECO net, so the check takes
-# the cells of the report's tie lines by name.
-ECO3_TIED = $$(sed -n 's|^tie: \([^ ]*\)/[^/ ]* on .*|\1|p' $(ECO3)/reports/netlist.txt)
+# the cells that the report lists as timed through by name (those whose
+# output the tie leaves live).
+ECO3_TIED = $$(sed -n 's|^through: ||p' $(ECO3)/reports/netlist.txt)
 $(ECO3)/check.sha256: $(ECO3)/eco3_1_netlist.odb FORCE
 	$(call eco3_stamp,$< $(ECO3)/reports/netlist.txt $(ECO3_START_SPEF) eco/eco2_check.tcl eco/eco2_spef.py eco/eco2_masks.py eco/eco2_wires.py flow/corners.tcl $(PLATFORM) $(SDC))
 $(ECO3)/reports/check.txt: $(ECO3)/check.sha256

@@ -25,13 +25,15 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [cell $inst]]
 }
 
-# Every net that a driver reaches through buffers, the driver's own first
+# Every net that a driver reaches through buffers, the driver's own first,
+# short of the buffers whose inputs the edit moves
+set moving {}
 proc buffer_tree {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+      if {[$iterm isInputSignal] && [is_buffer $inst] && $iterm ni $::moving} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL" && $out ni $nets} {
           lappend nets $out
@@ -90,7 +92,13 @@ set structure {
   _79470_ OR3x  {A u_result.beat[2]_reg/QN C _67990_/Y}
   _79471_ AOI21x {A2 _79470_/Y}
   _66944_ AND2x {A drain_start_reg/QN B result_rst_reg/QN}
-  _44479_ INVx  {A drain_start_reg/QN}
+  _68422_ NOR2x {A drain_start_reg/QN}
+  _68451_ AO32x {A1 drain_start_reg/QN B1 _68422_/Y B2 _68450_/Y}
+  _68446_ AO221x {A1 _68422_/Y A2 _68444_/Y B2 drain_start_reg/QN}
+  _68436_ OR3x  {A drain_start_reg/QN C _68435_/Y}
+  _68430_ AOI211x {A1 _68417_/Y A2 _68429_/Y C drain_start_reg/QN}
+  _68426_ AO221x {A1 _68419_/Y A2 _68422_/Y B2 drain_start_reg/QN}
+  _71404_ OR2x  {}
   _48077_ INVx  {A u_result.bursts_left[5]_reg/QN}
   _68423_ AO21x {A2 u_result.bursts_left[5]_reg/QN}
   _68424_ OR3x  {B u_result.bursts_left[5]_reg/QN}
@@ -139,17 +147,19 @@ set signals [dict create \
   beat2_n u_result.beat[2]_reg/QN \
   beat10_load_n _67990_/Y \
   beat3_n u_result.bursts_left[5]_reg/QN \
-  drain_start _44479_/Y \
   drain_start_n drain_start_reg/QN \
   clear_n _66944_/Y \
   cmd_rst_n cmd_rst_reg/QN \
   word_held _81512_/Y \
   word_valid_next u_cmd.word_valid_reg/D \
   access_enable u_ltable.u_ram.u_ram/ce_in \
+  last_entry4 _68444_/Y \
+  last_entry5_n _68435_/Y \
+  last_entry6_n_a _68417_/Y \
+  last_entry6_n_b _68429_/Y \
+  last_entry7 _68419_/Y \
+  last_entry8 _71404_/Y \
 ]
-for {set bit 0} {$bit < 6} {incr bit} {
-  dict set signals burst_next$bit "u_result.bursts_left\[$bit\]_reg/D"
-}
 set signal_nets {}
 dict for {signal pin} $signals {
   set iterm [find_pin $pin]
@@ -167,8 +177,7 @@ dict set signal_nets table_write [[$table_write_inverter findITerm Y] getNet]
 
 # FUNCTIONS
 # Each row is one spare: name, masters it may be, its inputs by signal, its
-# output net, and the pins that move onto that net. The burst load mux is an
-# AOI22 or an OAI22 with its inputs ordered to suit, then an inverter.
+# output net, and the pins that move onto that net.
 set functions {
   wrap_n        {OR2x2}  {A beat2_n B beat10_load_n}           eco3_wrap_n        {}
   beat3_toggle  {XOR2xp5} {A wrap_n B beat3_n}                 eco3_beat3_toggle  {}
@@ -178,19 +187,44 @@ set functions {
   word_kept     {OR2x2}  {A word_valid_next B word_held}        eco3_word_kept     {}
   word_next     {AND2x2} {A word_kept B cmd_rst_n}              eco3_word_valid_next {u_cmd.word_valid_reg/D}
   chip_enable   {OR2x2}  {A table_write B access_enable}        eco3_chip_enable   {u_ltable.u_ram.u_ram/ce_in}
-}
-for {set bit 0} {$bit < 5} {incr bit} {
-  set next [expr {$bit + 1}]
-  lappend functions burst_load_n$bit {AOI22xp5 OAI22xp5} \
-    [list A1 drain_start A2 burst_next$next B1 drain_start_n B2 burst_next$bit] eco3_burst_load_n$bit {}
-  lappend functions burst_load$bit {INVx2} [list A burst_load_n$bit] eco3_burst_load$bit \
-    [list "u_result.bursts_left\[$bit\]_reg/D"]
+  last_entry5   {INVx2}  {A last_entry5_n}                      eco3_last_entry5   {_68446_/A2}
+  last_entry6_n {AND2x2} {A last_entry6_n_a B last_entry6_n_b}  eco3_last_entry6_n {_68436_/C}
+  last_entry7_n {INVx2}  {A last_entry7}                        eco3_last_entry7_n {_68430_/A1}
 }
 set swapped_inputs {A1 B1 A2 A2 B1 A1 B2 B2}
 
+# BURST LOAD
+# Each bit's load value enters its D logic at one gate input that matters
+# only under drain_start, so the load moves down one bit there, away from
+# the late beat wrap: last_entry[i+4] in place of last_entry[i+3]. Bit 0 and
+# bit 4 take nets that synthesis already forms, and bit 3's AOI211 takes
+# ~last_entry[7] on one input with the other tied high.
+set rewires {_68451_/B2 last_entry4 _68426_/A1 last_entry8}
+
 # Pins whose gate takes a constant: the old sixth burst bit reads 0, and
 # table_write_reg takes table_entry whatever the reset
-set ties {_48077_/A high _68423_/A2 high _68424_/B high _67041_/A high}
+set ties {_48077_/A high _68423_/A2 high _68424_/B high _67041_/A high _68430_/A2 high}
+
+# MOVED PINS
+# A pin behind buffers of its own (a hold buffer before a D pin) is moved
+# at the first of them, so that the delay that hold repair gave the path
+# stays in it.
+set move_pin {}
+foreach {function masters inputs output moved} $functions {
+  foreach pin $moved {
+    set iterm [find_pin $pin]
+    while {1} {
+      set net [$iterm getNet]
+      set source [driver $net]
+      if {$source eq "NULL" || ![is_buffer [$source getInst]] || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set iterm [[$source getInst] findITerm A]
+    }
+    dict set move_pin $pin $iterm
+    lappend moving $iterm
+  }
+}
 
 # FREE SPARES
 # A spare is left out where the access check found a pin without room.
@@ -267,7 +301,7 @@ foreach {function masters inputs output moved} $functions {
       }
     }
     foreach pin $moved {
-      incr cost [distance [$spare findITerm Y] [find_pin $pin]]
+      incr cost [distance [$spare findITerm Y] [dict get $move_pin $pin]]
     }
     dict set fixed_cost $function $spare $cost
   }
@@ -357,6 +391,20 @@ foreach spare $taken {
   }
 }
 
+# The net of a signal's buffer tree nearest to a pin
+proc nearest_tree_net {iterm net} {
+  set best {}
+  foreach tree_net [buffer_tree $net] {
+    foreach other [$tree_net getITerms] {
+      set gap [distance $iterm $other]
+      if {$best eq "" || $gap < [lindex $best 1]} {
+        set best [list $tree_net $gap]
+      }
+    }
+  }
+  return [lindex $best 0]
+}
+
 set changed {}
 proc note_changed {net} {
   if {$net ne "NULL" && [$net getName] ni $::changed} {
@@ -369,6 +417,18 @@ dict for {pin choice} $tie_choice {
   note_changed [$iterm getNet]
   $iterm disconnect
   $iterm connect [lindex $choice 0]
+}
+
+set rewired {}
+foreach {pin signal} $rewires {
+  set iterm [find_pin $pin]
+  set old [$iterm getNet]
+  set target [nearest_tree_net $iterm [dict get $signal_nets $signal]]
+  note_changed $old
+  note_changed $target
+  $iterm disconnect
+  $iterm connect $target
+  lappend rewired [list $pin [$old getName] [$target getName] $signal]
 }
 
 # Outputs first, so that a signal that another spare makes has its net
@@ -387,21 +447,12 @@ foreach {function masters inputs output moved} $functions {
       $iterm connect $target
       continue
     }
-    # nearest net of the signal's buffer tree
-    set best {}
-    foreach tree_net [buffer_tree $target] {
-      foreach other [$tree_net getITerms] {
-        set gap [distance $iterm $other]
-        if {$best eq "" || $gap < [lindex $best 1]} {
-          set best [list $tree_net $gap]
-        }
-      }
-    }
-    note_changed [lindex $best 0]
-    $iterm connect [lindex $best 0]
+    set tree_net [nearest_tree_net $iterm $target]
+    note_changed $tree_net
+    $iterm connect $tree_net
   }
   foreach pin $moved {
-    set iterm [find_pin $pin]
+    set iterm [dict get $move_pin $pin]
     note_changed [$iterm getNet]
     $iterm disconnect
     $iterm connect [dict get $signal_nets $function]
@@ -413,8 +464,15 @@ foreach object [concat $taken $touched_nets] {
 
 # REPORT
 set listing [open $eco/reports/netlist_nets.txt w]
+set loadless {}
 foreach name [lsort -unique [concat $changed [lmap net $touched_nets {$net getName}]]] {
-  puts $listing "changed [plain $name]"
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    puts $listing "loadless [plain $name]"
+    lappend loadless "[plain $name] ([pin_name [driver $net]])"
+  } else {
+    puts $listing "changed [plain $name]"
+  }
 }
 foreach {function masters inputs output moved} $functions {
   puts $listing "new $output"
@@ -424,22 +482,49 @@ foreach {function masters inputs output moved} $functions {
   set spare [dict get $chosen $function]
   set pins {}
   foreach pin $moved {
-    lappend pins "$pin [um [distance [$spare findITerm Y] [find_pin $pin]]] um"
+    set iterm [dict get $move_pin $pin]
+    set through [expr {[pin_name $iterm] eq $pin ? "" : " through [pin_name $iterm]"}]
+    lappend pins "$pin$through [um [distance [$spare findITerm Y] $iterm]] um"
   }
   puts $report "spare [cell $spare]: [$spare getName] for $function, output $output[expr {[llength $pins] ? " to [join $pins {, }]" : ""}]"
 }
+# A gate whose output the tie makes constant has no path through it
+proc constant_when_tied {inst role} {
+  set function [cell $inst]
+  if {[regexp {^(INV|BUF|HB)} $function]} {
+    return 1
+  }
+  if {$role eq "high"} {
+    return [regexp {^N?OR\d} $function]
+  }
+  return [regexp {^N?AND\d} $function]
+}
+
 set edited {}
+set through {}
 dict for {pin choice} $tie_choice {
   lassign $choice net gap nearest
   puts $report "tie: $pin on [$net getName], [um $gap] um from $nearest"
-  lappend edited [lindex [split $pin /] 0]
+  set name [lindex [split $pin /] 0]
+  lappend edited $name
+  if {![constant_when_tied [find_inst $name] [dict get $ties $pin]]} {
+    lappend through $name
+  }
 }
-puts $report "edited: [join $edited { }]"
+foreach row $rewired {
+  lassign $row pin old new signal
+  puts $report "rewire: $pin from [plain $old] to [plain $new] ($signal)"
+  lappend edited [lindex [split $pin /] 0]
+  lappend through [lindex [split $pin /] 0]
+}
+puts $report "edited: [join [lsort -unique $edited] { }]"
+puts $report "through: [join [lsort -unique $through] { }]"
+puts $report "loadless: [join $loadless {, }]"
 close $report
 set farthest 0
 foreach {function masters inputs output moved} $functions {
   foreach pin $moved {
-    set farthest [expr {max($farthest, [distance [[dict get $chosen $function] findITerm Y] [find_pin $pin]])}]
+    set farthest [expr {max($farthest, [distance [[dict get $chosen $function] findITerm Y] [dict get $move_pin $pin]])}]
   }
 }
 puts "eco3 netlist: [llength $taken] spares and [dict size $tie_choice] tied pins, [llength $changed] nets changed, the farthest moved pin [um $farthest] um from its spare; [llength $blocked] spares left out for pin access"
