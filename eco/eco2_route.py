@@ -426,6 +426,11 @@ for net, old, before, now in changed:
         continue
     items = decode(net, patches_in)
     start_shapes[name] = [box for item in items for box in item["boxes"]]
+    # a driver that the edit left without a load keeps no wiring
+    if len(now) < 2:
+        encode(net, [], patched_tech, patched_block)
+        log(f"net {plain(name)} left with {len(now)} pin: its {len(items)} wire items removed")
+        continue
     if name in freed:
         masks = sorted({box[0] for box in start_shapes[name]} & set(HELD_MASKS))
         if masks:
@@ -740,6 +745,16 @@ for layer, box, nets in markers:
             start_masks[owner] = wire is not None and any(shape[0] in HELD_MASKS for shape in wire_boxes(wire))
         if not start_masks[owner]:
             free.add(owner)
+    # A marker at a branch that frees no held net stands against the
+    # branch's own kept wiring around its tap, so the net is routed whole.
+    if not free:
+        for name in nets:
+            if name in branch_nets:
+                owner = branch_nets[name][0]
+                start_net = start_block.findNet(owner)
+                wire = None if start_net is None else start_net.getWire()
+                if wire is None or not any(shape[0] in HELD_MASKS for shape in wire_boxes(wire)):
+                    free.add(owner)
     if free:
         to_free |= free
         log(f"marker on {layer} at {box[0]:.3f} {box[1]:.3f} frees {' '.join(sorted(plain(name) for name in free))}")
