@@ -233,7 +233,7 @@ the metal-only ECO 2) gave SC-1 to SC-5 and the lesser points below them. Bench 
      - ``sim/bse_read_check.sv``, bound into the heap for RTL runs, fails
        when stage r-1 uses a bank's data (not replaced by the same-edge
        forward) with no read of that bank on the edge before.
-     - ``make bench-latency`` (no failure in the ten runs) and
+     - ``make bench-latency`` (no failure in the eleven runs) and
        ``make bench-latency-fault``: a level 5 read gate one cycle late and a
        level 7 read gate closed on every other cycle are rejected; the plain
        bench passes the second on the workload

@@ -48,16 +48,21 @@ Testbench runs
    * - review
      - the review's directed cases (DR-2, DR-4, DR-9, DR-10, the tight
        bound) and the large bound-sum case
+   * - bursts
+     - result framing for n = 0, 1, 7, 8, 9, 16, 17 and 511, the error flag
+       on the final burst, res_ready pauses inside and between bursts, and
+       resets in mid-burst
 
 Results
 =======
 
-All ten runs pass under signoff's bench check. Coverage reaches 100% of
-lines and 99.4% of branches (the one branch left is an ``else`` in
-``bse_cmd.sv`` at line 320). The mutant check draws 30 mutants over all
-modules and 20 more in control logic. On the RTL with the prefix-tree key
-compare (``bse_key_compare.sv``), the benches catch 28 of 30 and 17 of 20
-(one more is proved equivalent), against bars of 26 and 14.
+All eleven runs pass under signoff's bench check, on the RTL and on the
+synthesized and final netlists (run r21). Coverage over the eleven runs
+reaches 100% of lines and 99.4% of branches (the one branch left is an
+``else`` in ``bse_cmd.sv`` at line 320). The mutant check draws 30 mutants
+over all modules and 20 more in control logic. On the RTL with the
+prefix-tree key compare (``bse_key_compare.sv``), the benches catch 28 of 30
+and 17 of 20 (one more is proved equivalent), against bars of 26 and 14.
 
 The ties case was extended for the compare mutants of the prefix tree. Five of
 them survived at first (24 of 30 caught), because a compare bit only matters

@@ -364,3 +364,17 @@ area without taps and macros.
      - 0 from the router and at sign-off, both levels
      - 8,739
      - `r20 <r20_release.rst>`_
+   * - r21
+     - 1c136d0
+     - releases 1.3 and 1.4 again, with the bursts run in ``bse``'s bench
+       list: one ``make signoff RECORD=1`` from a clean checkout beside the
+       lock at 8 threads (SIGNOFF PASS at ``bse``, 28 checks, and at
+       ``bse_eco2``, 29); bench, gate-level runs, coverage and mutants over
+       eleven runs; recorded figures equal to r20's
+     - +16.2
+     - 0
+     - +17.2 at SS, +8.5 at FF
+     - 0 at global route
+     - 0 from the router and at sign-off, both levels
+     - 8,739
+     - `r21 <r21_bench_list.rst>`_
