@@ -67,6 +67,11 @@ Releases
      - an OPEN with k 0 opens the query with k = 511, made in M1 to M4 on
        1.3's routed database with spare cells (ECO 2); signed off in the
        same run r20
+   * - 1.5
+     - a TABLE payload word accepted before reset is written whole, and
+       result bursts are 16 beats (128 bytes) again, made in M1 to M4 on
+       1.4's routed database with spare cells (ECO 3); not yet signed off
+       in a release run
 
 At the result port, 1.1 differs from 1.0 only in the burst length: 8 beats a
 burst, ``res_last`` on beat 8, up to 64 bursts a query, a query without
@@ -77,6 +82,16 @@ Release 1.1 keeps 1.0.1's outline, pins, pin order, placement and clock
 tree. Its new register (``u_result.bursts_left[5]_reg``) takes the scan slot
 of the register it replaces (``u_result.beat[3]_reg``), so every scan chain
 keeps 1.0.1's length and inversion parity (run r13's record).
+
+At the result port, 1.5 sends 16-beat bursts again, as 1.0 did:
+``res_last`` on beat 16, up to 32 bursts a query, one burst of 16 padding
+beats for a query without results, and the error flag cleared when beat 16
+of the final burst is accepted (interface specification, section Bursts). A
+NoC port sized for 1.1's 64-byte bursts must take 128 bytes from 1.5. A
+TABLE packet whose last payload word is accepted before the first edge that
+samples rst_n low now has every entry written, so a host may reset the
+engine right after loading the table. Release 1.5 keeps 1.4's outline, pins,
+placement, clock tree, scan chains and M5 to M7.
 
 Release 1.2 keeps 1.1's ports, port behaviour, outline, pin placement and
 supply pins, so it replaces 1.1 in the chip's layout and wiring without a

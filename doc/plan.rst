@@ -1719,7 +1719,10 @@ Flow and checks
 The stages are ECO 2's (access, netlist, masks, check before routing,
 routing rounds, final views), run by ``eco/eco3.mk`` on
 ``build/eco2/6_final.odb`` into ``build/eco3``, with the scripts of ECO 2
-taking the stage's name from the environment. Sign-off at level
+taking the stage's name from the environment. The route stage strips the
+wiring of a net that the edit leaves without a load, and where a marker at
+a branch's tap frees no held net it frees the branch's own net, which the
+next round routes whole. Sign-off at level
 ``bse_eco3`` compares the patched synthesis of the copy in ``build/eco3/src``
 with the final netlist; ``bursts_left[5]_reg`` is matched to ``beat[3]`` by
 function. The fault cases of the stages are ECO 2's with ECO 3's nets.

@@ -20,7 +20,8 @@ eco3-netlist-fault:
 	@echo "eco3-netlist-fault: the extra load on the old sixth burst bit stopped the edit"
 
 # Check before routing: the chip enable's OR2x2 taken from the spare farthest
-# from the RAM must break a limit on eco3_chip_enable.
+# from the RAM (160 um on 1.4's database) must break the slew limit at its
+# input from the old chip enable.
 eco3-check-fault:
 	rm -rf $(ECO3_FAULTS_DIR)/check
 	mkdir -p $(ECO3_FAULTS_DIR)/check/reports $(ECO3)/logs
@@ -29,9 +30,9 @@ eco3-check-fault:
 	  $(OPENROAD) tests/cases/eco3_far_enable_spare.tcl > $(ECO3)/logs/check_fault.log 2>&1
 	! ECO_NAME=eco3 ECO_DIR=$(ECO3_FAULTS_DIR)/check START_SPEF=$(ECO3_START_SPEF) ECO_MARGIN_PS=$(ECO3_MARGIN_PS) \
 	  ECO_THROUGH="$(ECO3_TIED)" $(OPENROAD) eco/eco2_check.tcl >> $(ECO3)/logs/check_fault.log 2>&1
-	grep -q "^electrical: net eco3_chip_enable: .* (VIOLATED)" $(ECO3)/logs/check_fault.log
+	grep -q "^electrical: net u_ltable.u_ram.chip_enable: spare_[0-9]*_or_[0-9]*/B .* (VIOLATED)" $(ECO3)/logs/check_fault.log
 	grep -q "^eco3 check: .*, [1-9][0-9]* misses" $(ECO3)/logs/check_fault.log
-	@echo "eco3-check-fault: the far OR2x2 driving eco3_chip_enable was rejected"
+	@echo "eco3-check-fault: the far OR2x2 of the chip enable was rejected"
 
 # Check after routing: a copy of the longest M3 wire of ECO 3's new nets
 # laid on its neighbour's track must leave a short.

@@ -378,3 +378,17 @@ area without taps and macros.
      - 0 from the router and at sign-off, both levels
      - 8,739
      - `r21 <r21_bench_list.rst>`_
+   * - r21e
+     - 98ef65a
+     - ECO 3 (trial of release 1.5) on r21's 1.4 database in a working
+       checkout: 11 spares, five ties, two moved pins; two route rounds
+       (round 1's markers at one tap freed its net); SIGNOFF PASS at
+       ``bse_eco3``, 29 checks, 39 nets rerouted, masks M1 to M4 and V1 to
+       V3; every own check passed
+     - +16.2
+     - 0
+     - +17.2 at SS, +8.5 at FF
+     - not read
+     - 0 from the router and at sign-off
+     - 8,739
+     - `r21e <r21e_eco3.rst>`_

@@ -65,3 +65,25 @@ bse_eco2,setup_slack_ns,0.016196
 bse_eco2,synth_cells,49139
 bse_eco2,timed_endpoints,30774
 bse_eco2,wire_length_um,262054
+bse_eco3,bench_cycles,3836
+bse_eco3,bench_docs_per_cycle,1
+bse_eco3,bench_idle_end_ns,2284
+bse_eco3,bench_idle_start_ns,408
+bse_eco3,bench_survivor_bursts_end_ns,6446
+bse_eco3,bench_survivor_bursts_start_ns,5426
+bse_eco3,bench_two_term_end_ns,3269
+bse_eco3,bench_two_term_start_ns,696
+bse_eco3,bench_workload_end_ns,3273
+bse_eco3,bench_workload_start_ns,699
+bse_eco3,cell_area_um2,8739.46
+bse_eco3,core_area_um2,16010.3
+bse_eco3,die_area_um2,16569.6
+bse_eco3,excepted_endpoints,0
+bse_eco3,exceptions,1
+bse_eco3,hold_slack_ns,0.008497
+bse_eco3,period_ns,0.9375
+bse_eco3,power_mw,43.705
+bse_eco3,setup_slack_ns,0.016196
+bse_eco3,synth_cells,49307
+bse_eco3,timed_endpoints,30774
+bse_eco3,wire_length_um,262294

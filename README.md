@@ -34,8 +34,27 @@ gates; `runs/r13_route.png` is release 1.0.1's routed layout and
 | 1.2 | power recovery: 1.1's function implemented again with a clock gate on each register-file bank pin, BUFx8 for most of the tree's inner buffers and the merge's bound sums formed ahead of the pop | 1c01ce8 | r16 | SIGNOFF PASS at `bse`, the power goal met (43.75 mW, at most 46.0), every own check passing |
 | 1.3 | 1.2's RTL implemented again with 72 spare-cell groups placed at the floorplan | c851cfc | r20 | SIGNOFF PASS at `bse` with sign-off's lock check, the power goal met (43.70 mW), every own check passing (r18 at 35725dc passed too, its ECO part failed) |
 | 1.4 | ECO 2: an OPEN with k = 0 opens the query with k = 511, made in M1 to M4 with 1.3's spare cells on 1.3's routed database | c851cfc | r20 (ECO part) | SIGNOFF PASS at `bse_eco2`, every own check passing on the ECO's database |
+| 1.5 | ECO 3: a TABLE payload word accepted before reset is written whole, and result bursts are 16 beats (128 bytes) again, made in M1 to M4 with 1.4's free spare cells on 1.4's routed database | 98ef65a | r21e (trial on r21's 1.4 database) | not signed off: the trial gives SIGNOFF PASS at `bse_eco3` with every own check passing, but the release make from a clean checkout has not run |
 
 ## Status
+
+Release 1.5 (ECO 3, plan section ECO 3) is not signed off. Its edit was
+made and signed off on r21's 1.4 database in a working checkout (run r21e,
+`runs/r21e_eco3.rst`): SIGNOFF PASS at `bse_eco3` (29 checks: frozen 13 of
+13 with M5 to M7 and V4 to V7 held, equivalence with the patched synthesis,
+0 cells added, removed, moved or resized, 39 nets rerouted, setup +16.2 ps
+at SS, hold +8.5 ps at FF, power 43.71 mW), with every own check and fault
+case passing on its database. What is still to run is the release: one
+`make signoff RECORD=1` from a clean checkout that builds 1.3, ECO 2 and
+ECO 3 and signs off all three levels, then 1.5's views and DRC seeds over
+its ECO windows.
+
+Run r21 (1c136d0, `runs/r21_bench_list.rst`) repeated releases 1.3 and
+1.4 from a clean checkout with the bursts run in `bse`'s bench list: SIGNOFF
+PASS at `bse` (28 checks) and at `bse_eco2` (29), every own check passing,
+and the figures that sign-off records unchanged from r20's. Sign-off's
+bench, gate-level runs, coverage and mutants at `bse` now cover all eleven
+testbench runs.
 
 Releases 1.3 (spare cells, plan section Release 1.3) and 1.4 (ECO 2, an
 OPEN with k = 0 opens the whole heap, plan section ECO 2) are signed off,
@@ -108,7 +127,7 @@ missed setup by 11.3 ps on the merge's `p_len`; run r15, a release attempt,
 was stopped at global route when its third gate skew round passed the P
 gate by (`runs/r16_release.rst`).
 
-Signed off: releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.4. Release 1.1 (ECO 1) is the
+Signed off: releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.4; not release 1.5. Release 1.1 (ECO 1) is the
 ECO part of the same run as 1.0.1, signed off at `bse_eco1` (section ECO 1
 below). Release 1.0.1 (r10's RTL with the pins of every bus in bit order)
 is run r13 (`runs/r13_release.rst`), signed off the same way as 1.2, with
@@ -131,7 +150,7 @@ neither a larger buffer nor the repair's estimate could mend, and a fanout
 bound in the repair cost 9 to 39 ps of setup. In r13 the two halves of
 that net reach 73.1 and 58.4 ps, and the block's worst slew is 252.9 ps.
 
-Figures in this README are r20's (releases 1.3 and 1.4, commit c851cfc) unless they name another run; r16's (release 1.2) come from 1c01ce8, r17's from aca9fd3, r18's from 35725dc, r18e's from a467f8a, r19e's from 073110c and trial x3's from 7a94675. Releases 1.3 and 1.4 are rebuilt by one `make signoff` at c851cfc, and release 1.2 by `make signoff` at 1c01ce8.
+Figures in this README are r20's (releases 1.3 and 1.4, commit c851cfc) unless they name another run; r21's come from 1c136d0 and r21e's (ECO 3) from 98ef65a; r16's (release 1.2) come from 1c01ce8, r17's from aca9fd3, r18's from 35725dc, r18e's from a467f8a, r19e's from 073110c and trial x3's from 7a94675. Releases 1.3 and 1.4 are rebuilt by one `make signoff` at c851cfc, and release 1.2 by `make signoff` at 1c01ce8.
 
 The frozen outline is 108.810 x 152.280 um (16,569.6 um2), with a core of
 106.650 x 150.120 um (16,010.3 um2). After freeze the RTL changed with a
@@ -170,14 +189,20 @@ Release 1.3, run r20, with release 1.2's (r16) in brackets where it differs (1.0
 | Scan shift through every chain | no mismatch | 0 mismatches over 980 shift cycles on the final netlist | `make check-scan-shift` |
 | Clock skew and insertion delay at SS | at most 100 ps and 500 ps (plan budgets) | 99.2 ps and 449.9 ps (96.2 and 453.2), extracted parasitics | `make check-clock-tree` |
 | No unknown control output after a 4-cycle reset | none | 0 of 500 cycles | `make check-four-state` |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off coverage |
-| Mutants | sign-off's bars | 28 of 30, 17 of 20 in control logic | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches over the eleven runs (r21; r20's list of ten gave the same) | sign-off coverage |
+| Mutants | sign-off's bars | 28 of 30, 17 of 20 in control logic over the eleven runs (r21) | sign-off mutants |
 | Root accept test and replacement | one cycle | every replacement checked after the next edge (RTL, run by `make test`) | `make bench-latency` |
 | New root at the merge's skip test | within 3 cycles | 3 cycles at most over every run (RTL, run by `make test`) | `make bench-latency` |
-| Bank read data | never used without a read on the edge before | no failure in the ten runs; the two read gate mutants rejected (RTL, run by `make test`) | `make bench-latency` |
+| Bank read data | never used without a read on the edge before | no failure in the eleven runs; the two read gate mutants rejected (RTL, run by `make test`) | `make bench-latency` |
 
 Open:
 
+- Release 1.5 has not had its release make from a clean checkout, nor
+  views or DRC seeds on a released GDS (see Status).
+- ECO 3 leaves two gates without a load (`_81209_`, the old D logic of
+  `bursts_left[5]`, and `_68450_`, the `last_entry[3]` XNOR), and the flop
+  `u_result.bursts_left[5]_reg` holds `beat[3]` under its old name, which
+  the integration's netlist readers must know.
 - Why the router ended a branch 0.025 um short of a small M4 tap in r18e
   was not found; the route stage avoids such taps and checks every
   rerouted net for opens, and r19e and r20 routed without one.
@@ -224,6 +249,39 @@ Open:
   five draws covered the same 110 windows with no violation
   (`runs/drc_windows_r20.tsv`), again without those nine. DRC coverage is open until every window has been
   drawn.
+
+## ECO 3 (release 1.5)
+
+Release 1.5 mends two faults of 1.4 at its ports. A TABLE payload word
+accepted on one of the last edges before reset lost one or both of its
+entries, because the word register was emptied on the first reset edge and
+the table's RAM enable was held off by the table unit's own reset copy
+(interface specification, sections TABLE and Reset). And result bursts go
+back to 16 beats, as the requirements ask. As for ECO 2, `rtl/`, `tb/` and
+`tests/cases/` stay at 1.3's, and `eco/` holds the patches, applied after
+ECO 2's in the copy in `build/eco3/src`. The edit on 1.4's netlist (plan,
+section ECO 3) uses 11 spares, five tied pins and two moved pins in M1 to
+M4, and takes the flop of the old sixth burst bit as `beat[3]`.
+
+Trial r21e on r21's 1.4 database (level `bse_eco3`; the limits are `bse`'s), with 1.4's (r21 at `bse_eco2`) in brackets where it differs:
+
+| Target | Limit | Measured (r21e, `bse_eco3`) | Source |
+|---|---|---|---|
+| Cells added, removed, moved, resized | none | 0, 0, 0, 0 | sign-off goals, frozen |
+| Nets rerouted | at most 625 | 39 | sign-off goals |
+| Ports, pins, pin order, outline, clock tree, base layers; V4 to V7 and M5 to M7 | as 1.4 | 0 changes | sign-off frozen |
+| Equivalence with the patched synthesis | equivalent | equivalent | sign-off equiv |
+| Setup at SS, TT, FF | slack >= 0, and +5 ps | +16.2 ps, +154.2 ps (+154.7), +208.0 ps (+208.1) | sign-off slack, goals |
+| Hold at SS, TT, FF | slack >= 0, and +5 ps | +17.2 ps, +13.5 ps, +8.5 ps | sign-off slack, goals |
+| Power at TT, sustained workload | at most 46.0 mW | 43.71 mW (43.70) | sign-off goals |
+| Routing, DRC, GDS | no marker beyond a stock block's | 0 router markers, 0 deck violations beyond the stock block's in sign-off's draw, 0 shapes missing | sign-off routing, drc, lvs |
+| Masks changed | M1 to M4 and V1 to V3 only | M1, V1, M2, V2, M3, V3, M4, in 11 DRC windows | `make eco3-netlist-fault eco3-check-fault eco3-route-check-fault` | ECO 3's edit, pre-route check and route check each seen to fail on a corrupted copy of its input (an extra load on the flop taken for `beat[3]`, the chip enable's OR2x2 on the farthest spare, an M3 wire on its neighbour's track; run by `make eco3-signoff`) |
+| `make eco3-masks` |
+| Spares | 1.4's free spares, every other tied, open and in place | 11 used, 21 with ECO 2's, farthest cell 13.07 um from a group | `make check-spares-eco3` |
+| SLVT, gated share, scan, shift, clock skew and insertion | as 1.4's bars | 14.8%, 99.4%, 8 of 915 to 916, 0 mismatches, 99.2 ps, 449.9 ps | own checks on `build/eco3` |
+| Standard-cell power at full load; idle and two-term shares | 24.9 mW; 15%, 50% | 24.78 mW; 4.5%, 36.5% | power ratios on the ECO's netlist |
+| No unknown control output after reset | none | 0 of 1,500 cycles on the patched RTL | four-state check in the copy |
+| Coverage, mutants | 90%; sign-off's bars | 100% lines, 99.4% branches; 28 of 30, 17 of 20 | sign-off coverage, mutants |
 
 ## ECO 2 (release 1.4)
 
@@ -388,7 +446,7 @@ pytest.
 | `python3 scripts/timing_classes.py FILE` | splits a sign-off timing table's setup endpoints by path class |
 | `python3 scripts/integration_tables.py --build DIR --signoff DIR --log FILE --run NAME [--beside RUN BUILD SIGNOFF LOG] [--doc doc/integration.rst]` | rewrites the measured tables of the integration notes (IR drop, power by group, clock arrival, clock tree, port budgets, scan chains, views readback, timing model arcs) from a run's build folder, its sign-off folder at the level and the log of the make that ran its own checks, with a second run's figures beside them where they differ; it stops on a missing source or a line it cannot read (`make integration-tables-fault CHECKS_LOG=FILE` must see a power report cut off in mid-line rejected) |
 | `DEPTH_ODB=build/bse/4_cts.odb DEPTH_OUT=FILE THREADS=4 openroad -exit -no_init scripts/clock_tree_depth.tcl` | splits each register's clock arrival at SS into the tree builder's delay buffers, gate skew and the branch's own depth (needs `PLATFORM_DIR` and `BUILD_DIR` as the Makefile exports them) |
-| `bash tb/run.sh` | the ten testbench runs on the RTL |
+| `bash tb/run.sh` | the eleven testbench runs on the RTL |
 | `make check-slvt check-gated check-scan-chains check-scan-shift check-four-state check-clock-tree check-spares power-ratio` | the project's own checks (each has a `-fault` target that must see it fail); `check-spares` holds the spare groups to the spares stage's database (`SPARES_ODB`, by default `build/bse/2_4_spares.odb`) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
