@@ -83,17 +83,7 @@ proc free_spares {role master} {
     if {![regexp "^(spare_\\d+)_${role}_\\d+\$" $name -> group] || [cell $inst] ne $master || $name in $::blocked} {
       continue
     }
-    set free 1
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        set free 0
-      }
-      if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni [list ${group}_low ${group}_high])} {
-        set free 0
-      }
-    }
-    if {$free} {
+    if {[spare_free $inst $group]} {
       lappend found $inst
     }
   }

@@ -235,17 +235,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(spare_\d+)_[a-z]+_\d+$} $name -> group] || $name in $blocked} {
     continue
   }
-  set usable 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      set usable 0
-    }
-    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni [list ${group}_low ${group}_high])} {
-      set usable 0
-    }
-  }
-  if {$usable} {
+  if {[spare_free $inst $group]} {
     dict lappend free [cell $inst] $inst
   }
 }

@@ -75,3 +75,17 @@ proc distance {a b} {
 proc um {value} {
   return [format %.2f [expr {$value / double($::dbu)}]]
 }
+
+# A spare whose output is open and whose inputs are all on its group's ties
+proc spare_free {inst group} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni [list ${group}_low ${group}_high])} {
+      return 0
+    }
+  }
+  return 1
+}
