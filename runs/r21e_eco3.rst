@@ -147,6 +147,19 @@ away) was first written to expect the slew miss on the OR2x2's output, while
 the check reported it on the OR2x2's inputs, and was corrected to that
 line.
 
+DRC seeds
+=========
+
+Sign-off's drc draws 36 of the 176 windows a run. Sign-off's own draw and
+seeds 1 to 14 (``scripts/drc_seeds.sh``) drew 155 windows of the trial's
+GDS with no marker beyond the stock rules, and every one of the 11 windows
+that hold an ECO 3 shape among them (``runs/drc_windows_r21e.tsv``)::
+
+   drc_coverage PASS: 11 of 11 ECO windows drawn in 15 runs
+
+Window 2,9 was first drawn by seed 6. Seeds 15 to 20 were started and
+stopped once the coverage was complete, and their folders removed.
+
 Views
 =====
 
