@@ -274,7 +274,7 @@ Trial r21e on r21's 1.4 database (level `bse_eco3`; the limits are `bse`'s), wit
 | Setup at SS, TT, FF | slack >= 0, and +5 ps | +16.2 ps, +154.2 ps (+154.7), +208.0 ps (+208.1) | sign-off slack, goals |
 | Hold at SS, TT, FF | slack >= 0, and +5 ps | +17.2 ps, +13.5 ps, +8.5 ps | sign-off slack, goals |
 | Power at TT, sustained workload | at most 46.0 mW | 43.71 mW (43.70) | sign-off goals |
-| Routing, DRC, GDS | no marker beyond a stock block's | 0 router markers, 0 deck violations beyond the stock block's in sign-off's draw, 0 shapes missing | sign-off routing, drc, lvs |
+| Routing, DRC, GDS | no marker beyond a stock block's | 0 router markers; 0 deck violations beyond the stock block's in sign-off's draw and seeds 1 to 14, which drew all 11 windows with an ECO shape (`runs/drc_windows_r21e.tsv`); 0 shapes missing | sign-off routing, drc, lvs; `make eco3-drc-seeds` |
 | Masks changed | M1 to M4 and V1 to V3 only | M1, V1, M2, V2, M3, V3, M4, in 11 DRC windows | `make eco3-netlist-fault eco3-check-fault eco3-route-check-fault` | ECO 3's edit, pre-route check and route check each seen to fail on a corrupted copy of its input (an extra load on the flop taken for `beat[3]`, the chip enable's OR2x2 on the farthest spare, an M3 wire on its neighbour's track; run by `make eco3-signoff`) |
 | `make eco3-masks` |
 | Spares | 1.4's free spares, every other tied, open and in place | 11 used, 21 with ECO 2's, farthest cell 13.07 um from a group | `make check-spares-eco3` |
