@@ -32,7 +32,7 @@ gates; `runs/r13_route.png` is release 1.0.1's routed layout and
 | 1.0.1 | 1.0 with the east and north buses' pins in bit order | c886c18 | r13 | SIGNOFF PASS at `bse`, every own check passing (r11 at 3219c9a and r12 at 43bf069 failed, see below) |
 | 1.1 | ECO 1, result bursts of 64 bytes, as a functional ECO on 1.0.1's routed database | c886c18 | r13 (ECO part) | SIGNOFF PASS at `bse_eco1`, every own check passing on the ECO's database |
 | 1.2 | power recovery: 1.1's function implemented again with a clock gate on each register-file bank pin, BUFx8 for most of the tree's inner buffers and the merge's bound sums formed ahead of the pop | 1c01ce8 | r16 | SIGNOFF PASS at `bse`, the power goal met (43.75 mW, at most 46.0), every own check passing |
-| 1.3 | 1.2's RTL implemented again with 72 spare-cell groups placed at the floorplan | c851cfc | r20 | SIGNOFF PASS at `bse` with sign-off's lock check, the power goal met (43.70 mW), every own check passing (r18 at 35725dc passed too, its ECO part failed) |
+| 1.3 | 1.2's RTL implemented again with 72 spare-cell groups placed at the floorplan | c851cfc | r20 | SIGNOFF PASS at `bse` with sign-off's lock check, the power goal met (43.70 mW), every own check passing (r18 at 35725dc passed too, its ECO part failed; r21 at 1c136d0 repeated it with the full bench list) |
 | 1.4 | ECO 2: an OPEN with k = 0 opens the query with k = 511, made in M1 to M4 with 1.3's spare cells on 1.3's routed database | c851cfc | r20 (ECO part) | SIGNOFF PASS at `bse_eco2`, every own check passing on the ECO's database |
 | 1.5 | ECO 3: a TABLE payload word accepted before reset is written whole, and result bursts are 16 beats (128 bytes) again, made in M1 to M4 with 1.4's free spare cells on 1.4's routed database | 98ef65a | r21e (trial on r21's 1.4 database) | not signed off: the trial gives SIGNOFF PASS at `bse_eco3` with every own check passing, but the release make from a clean checkout has not run |
 
@@ -44,7 +44,8 @@ made and signed off on r21's 1.4 database in a working checkout (run r21e,
 13 with M5 to M7 and V4 to V7 held, equivalence with the patched synthesis,
 0 cells added, removed, moved or resized, 39 nets rerouted, setup +16.2 ps
 at SS, hold +8.5 ps at FF, power 43.71 mW), with every own check and fault
-case passing on its database. What is still to run is the release: one
+case passing on its database, its views read back and all 11 of its ECO
+windows drawn by DRC with no marker. What is still to run is the release: one
 `make signoff RECORD=1` from a clean checkout that builds 1.3, ECO 2 and
 ECO 3 and signs off all three levels, then 1.5's views and DRC seeds over
 its ECO windows.
