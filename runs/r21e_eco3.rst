@@ -76,7 +76,7 @@ parasitics elsewhere)::
 
    setup at SS: worst 50.3 ps through _81519_/Y to u_cmd.word_valid_reg/D
    hold at FF: worst 30.3 ps through hold11095/Y to u_cmd.word_field[7]_reg/SI
-   eco3 check: 38 nets and 52 driver pins, 0 misses
+   eco3 check: 29 nets and 44 driver pins, 0 misses
 
 Routing
 =======

@@ -392,3 +392,19 @@ area without taps and macros.
      - 0 from the router and at sign-off
      - 8,739
      - `r21e <r21e_eco3.rst>`_
+   * - r22
+     - 362791c
+     - release 1.5 with 1.3 and 1.4 rebuilt: one ``make signoff RECORD=1``
+       from a clean checkout beside the lock at 8 threads (SIGNOFF PASS at
+       ``bse``, 28 checks, at ``bse_eco2``, 29, and at ``bse_eco3``, 29,
+       39 nets rerouted); every own check and fault case passed on all
+       three databases; final DEFs and every sign-off figure equal to r21's
+       and r21e's; views of 1.5 and 1.4 read back; DRC seeds 1 to 6 on 1.5's
+       GDS (all 11 ECO windows drawn)
+     - +16.2
+     - 0
+     - +17.2 at SS, +8.5 at FF
+     - 0 at global route
+     - 0 from the router and at sign-off, all three levels
+     - 8,739
+     - `r22 <r22_release.rst>`_
