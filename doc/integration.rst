@@ -34,6 +34,17 @@ from 1.3's the sections below give them. Its hand-off SDCs are the same as
 1.3's, and its timing models differ from 1.3's by at most 0.3 ps (section
 Hand-off views).
 
+Release 1.5 (ECO 3) changes only M1 to M4 and V1 to V3 of 1.4's routed
+database, and no clock, scan chain or port, so the same sections describe
+1.5 too, as they describe 1.4. Release 1.5 is the ECO 3 part of run r22
+(sign-off at ``bse_eco3``, record ``runs/r22_release.rst``), the one
+``make signoff`` that built 1.3, 1.4 and 1.5 from a clean checkout. Every
+figure that sign-off reports at ``bse`` and ``bse_eco2`` in r22 is r20's,
+and at ``bse_eco3`` 1.5's power is 43.71 mW, setup +16.2 ps at SS and hold
++8.5 ps at FF, as 1.4's. Its hand-off SDCs and abstract are 1.4's, and its
+timing models differ from 1.4's in setup at three inputs (section Hand-off
+views).
+
 Release 1.0.1's and 1.1's figures are in run r13's record
 (``runs/r13_release.rst``), and release 1.0's in run r10's
 (``runs/r10_release.rst``).
@@ -70,8 +81,8 @@ Releases
    * - 1.5
      - a TABLE payload word accepted before reset is written whole, and
        result bursts are 16 beats (128 bytes) again, made in M1 to M4 on
-       1.4's routed database with spare cells (ECO 3); not yet signed off
-       in a release run
+       1.4's routed database with spare cells (ECO 3); signed off in run
+       r22, which built 1.3 and 1.4 again with r20's figures
 
 At the result port, 1.1 differs from 1.0 only in the burst length: 8 beats a
 burst, ``res_last`` on beat 8, up to 64 bursts a query, a query without
@@ -91,7 +102,10 @@ NoC port sized for 1.1's 64-byte bursts must take 128 bytes from 1.5. A
 TABLE packet whose last payload word is accepted before the first edge that
 samples rst_n low now has every entry written, so a host may reset the
 engine right after loading the table. Release 1.5 keeps 1.4's outline, pins,
-placement, clock tree, scan chains and M5 to M7.
+placement, clock tree, scan chains and M5 to M7. In its netlist the flop
+``u_result.bursts_left[5]_reg`` holds the beat count's top bit, ``beat[3]``,
+under its old name and in its old scan slot, so a test program that reads
+the chains by register name must take that bit as ``beat[3]``.
 
 Release 1.2 keeps 1.1's ports, port behaviour, outline, pin placement and
 supply pins, so it replaces 1.1 in the chip's layout and wiring without a
@@ -603,6 +617,19 @@ the same 62,962 cells. Functional setup and hold read from its views are
 timing models differ from 1.3's only at ``res_ready`` (worst hold 0.2 to 0.3 ps larger
 at each corner) and ``res_last`` (longest clock to output 693.1 ps at SS,
 0.2 ps more).
+
+For release 1.5, ``make eco3-views`` wrote the views of r22's ECO 3
+database into ``build/eco3/views`` and read them back (views_readback
+PASS): abstract and SDCs equal to 1.4's byte for byte, 62,962 cells,
+functional setup 16.2 ps at SS and hold 8.5 ps at FF, shift hold 17.9 ps
+at FF. Its timing models differ from 1.4's (r22's ``make eco2-views``) by
+more than 1.2 ps only in the setup constraints of three inputs, each still
+negative at SS: ``cmd_valid`` (up to 54.5 ps larger at SS, 27.3 at TT,
+16.0 at FF; now -76.1 ps rising and -39.0 ps falling at SS), which reaches
+the command word register through ECO 3's gates, ``res_ready`` (8.4 ps at
+SS) and ``cmd_data[60]`` (3.9 ps at SS). Hold constraints and
+clock-to-output arcs move by 1.1 ps at most. The hand-off SDC's input
+delays are unchanged and sign-off's timing of 1.5 meets them.
 
 Both commands were also run on the r13 database (and before on r10's), and
 the readback passed (sizes in ``runs/r13_release.rst``). For release 1.1,

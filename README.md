@@ -18,7 +18,8 @@ r11 on the pins are in bit order, so later placements differ in detail.
 `runs/r20_spares.png` its 72 spare groups and `runs/r18_congestion.png`
 its global route's use of each layer (r20's picture is r18's byte for
 byte), and `runs/r20_eco2_layout.png` marks the cells and nets of ECO 2
-(release 1.4) on it; `runs/r16_route.png` is release
+(release 1.4) on it, and `runs/r21e_eco3_layout.png` the spares and cells
+of ECO 3 (release 1.5; r22's picture is the same file); `runs/r16_route.png` is release
 1.2's routed layout and `runs/r16_bank_gates.png` its 16 bank clock
 gates; `runs/r13_route.png` is release 1.0.1's routed layout and
 `runs/r13_eco1_layout.png` the cells that ECO 1 added and removed (release
@@ -32,23 +33,28 @@ gates; `runs/r13_route.png` is release 1.0.1's routed layout and
 | 1.0.1 | 1.0 with the east and north buses' pins in bit order | c886c18 | r13 | SIGNOFF PASS at `bse`, every own check passing (r11 at 3219c9a and r12 at 43bf069 failed, see below) |
 | 1.1 | ECO 1, result bursts of 64 bytes, as a functional ECO on 1.0.1's routed database | c886c18 | r13 (ECO part) | SIGNOFF PASS at `bse_eco1`, every own check passing on the ECO's database |
 | 1.2 | power recovery: 1.1's function implemented again with a clock gate on each register-file bank pin, BUFx8 for most of the tree's inner buffers and the merge's bound sums formed ahead of the pop | 1c01ce8 | r16 | SIGNOFF PASS at `bse`, the power goal met (43.75 mW, at most 46.0), every own check passing |
-| 1.3 | 1.2's RTL implemented again with 72 spare-cell groups placed at the floorplan | c851cfc | r20 | SIGNOFF PASS at `bse` with sign-off's lock check, the power goal met (43.70 mW), every own check passing (r18 at 35725dc passed too, its ECO part failed; r21 at 1c136d0 repeated it with the full bench list) |
-| 1.4 | ECO 2: an OPEN with k = 0 opens the query with k = 511, made in M1 to M4 with 1.3's spare cells on 1.3's routed database | c851cfc | r20 (ECO part) | SIGNOFF PASS at `bse_eco2`, every own check passing on the ECO's database |
-| 1.5 | ECO 3: a TABLE payload word accepted before reset is written whole, and result bursts are 16 beats (128 bytes) again, made in M1 to M4 with 1.4's free spare cells on 1.4's routed database | 98ef65a | r21e (trial on r21's 1.4 database) | not signed off: the trial gives SIGNOFF PASS at `bse_eco3` with every own check passing, but the release make from a clean checkout has not run |
+| 1.3 | 1.2's RTL implemented again with 72 spare-cell groups placed at the floorplan | c851cfc | r20 | SIGNOFF PASS at `bse` with sign-off's lock check, the power goal met (43.70 mW), every own check passing (r18 at 35725dc passed too, its ECO part failed; r21 at 1c136d0 repeated it with the full bench list, and r22 at 362791c with the same figures) |
+| 1.4 | ECO 2: an OPEN with k = 0 opens the query with k = 511, made in M1 to M4 with 1.3's spare cells on 1.3's routed database | c851cfc | r20 (ECO part) | SIGNOFF PASS at `bse_eco2`, every own check passing on the ECO's database (repeated by r21 and r22 with the same figures) |
+| 1.5 | ECO 3: a TABLE payload word accepted before reset is written whole, and result bursts are 16 beats (128 bytes) again, made in M1 to M4 with 1.4's free spare cells on 1.4's routed database | 362791c | r22 (ECO 3 part) | SIGNOFF PASS at `bse_eco3`, every own check and fault case passing on the ECO's database (trial r21e at 98ef65a gave the same figures) |
 
 ## Status
 
-Release 1.5 (ECO 3, plan section ECO 3) is not signed off. Its edit was
-made and signed off on r21's 1.4 database in a working checkout (run r21e,
-`runs/r21e_eco3.rst`): SIGNOFF PASS at `bse_eco3` (29 checks: frozen 13 of
-13 with M5 to M7 and V4 to V7 held, equivalence with the patched synthesis,
-0 cells added, removed, moved or resized, 39 nets rerouted, setup +16.2 ps
-at SS, hold +8.5 ps at FF, power 43.71 mW), with every own check and fault
-case passing on its database, its views read back and all 11 of its ECO
-windows drawn by DRC with no marker. What is still to run is the release: one
-`make signoff RECORD=1` from a clean checkout that builds 1.3, ECO 2 and
-ECO 3 and signs off all three levels, then 1.5's views and DRC seeds over
-its ECO windows.
+Release 1.5 (ECO 3, plan section ECO 3) is signed off. It is run r22
+(`runs/r22_release.rst`): one `make signoff RECORD=1` from a clean checkout
+at 362791c with an empty build folder, uninterrupted, at 8 threads, beside
+a copy of the lock. The make built 1.3 to GDS, made ECO 2 on its final
+database and ECO 3 on 1.4's, and signed off all three levels, each with
+its own checks and fault cases on its database: SIGNOFF PASS at `bse` (28
+checks), at `bse_eco2` (29) and at `bse_eco3` (29: frozen 13 of 13 with M5
+to M7 and V4 to V7 held, equivalence with the patched synthesis, 0 cells
+added, removed, moved or resized, 39 nets rerouted, setup +16.2 ps at SS,
+hold +8.5 ps at FF, power 43.71 mW). 1.5's views were built and read back,
+and sign-off's drc with seeds 1 to 6 drew all 11 windows that hold an ECO 3
+shape, with no marker beyond the stock rules. Every figure that sign-off
+reports at the three levels equals r21's and the trial r21e's, and the
+final DEFs are theirs byte for byte; `runs/signoff.csv` did not change.
+The edit was first made and signed off on r21's 1.4 database in a working
+checkout (trial r21e at 98ef65a, `runs/r21e_eco3.rst`).
 
 Run r21 (1c136d0, `runs/r21_bench_list.rst`) repeated releases 1.3 and
 1.4 from a clean checkout with the bursts run in `bse`'s bench list: SIGNOFF
@@ -128,7 +134,7 @@ missed setup by 11.3 ps on the merge's `p_len`; run r15, a release attempt,
 was stopped at global route when its third gate skew round passed the P
 gate by (`runs/r16_release.rst`).
 
-Signed off: releases 1.0, 1.0.1, 1.1, 1.2, 1.3 and 1.4; not release 1.5. Release 1.1 (ECO 1) is the
+Signed off: releases 1.0, 1.0.1, 1.1, 1.2, 1.3, 1.4 and 1.5. Release 1.1 (ECO 1) is the
 ECO part of the same run as 1.0.1, signed off at `bse_eco1` (section ECO 1
 below). Release 1.0.1 (r10's RTL with the pins of every bus in bit order)
 is run r13 (`runs/r13_release.rst`), signed off the same way as 1.2, with
@@ -151,7 +157,7 @@ neither a larger buffer nor the repair's estimate could mend, and a fanout
 bound in the repair cost 9 to 39 ps of setup. In r13 the two halves of
 that net reach 73.1 and 58.4 ps, and the block's worst slew is 252.9 ps.
 
-Figures in this README are r20's (releases 1.3 and 1.4, commit c851cfc) unless they name another run; r21's come from 1c136d0 and r21e's (ECO 3) from 98ef65a; r16's (release 1.2) come from 1c01ce8, r17's from aca9fd3, r18's from 35725dc, r18e's from a467f8a, r19e's from 073110c and trial x3's from 7a94675. Releases 1.3 and 1.4 are rebuilt by one `make signoff` at c851cfc, and release 1.2 by `make signoff` at 1c01ce8.
+Figures in this README are r20's (releases 1.3 and 1.4, commit c851cfc) unless they name another run; r22's (release 1.5, with 1.3 and 1.4 rebuilt with r20's figures) come from 362791c, r21's from 1c136d0 and r21e's (trial of ECO 3) from 98ef65a; r16's (release 1.2) come from 1c01ce8, r17's from aca9fd3, r18's from 35725dc, r18e's from a467f8a, r19e's from 073110c and trial x3's from 7a94675. Releases 1.3, 1.4 and 1.5 are rebuilt by one `make signoff` at 362791c (1.3 and 1.4 also at c851cfc), and release 1.2 by `make signoff` at 1c01ce8.
 
 The frozen outline is 108.810 x 152.280 um (16,569.6 um2), with a core of
 106.650 x 150.120 um (16,010.3 um2). After freeze the RTL changed with a
@@ -198,8 +204,13 @@ Release 1.3, run r20, with release 1.2's (r16) in brackets where it differs (1.0
 
 Open:
 
-- Release 1.5 has not had its release make from a clean checkout, nor
-  views or DRC seeds on a released GDS (see Status).
+- ECO 3's pre-route check lists its worst paths with `report_checks`
+  through every driver pin, but hands the pins to `get_pins` as one string,
+  so the two pins whose cell names hold brackets
+  (`u_result.beat[2]_reg/QN`, `u_result.bursts_left[5]_reg/QN`) are left
+  out of `check_setup.txt` and `check_hold.txt` with a warning. The
+  check's verdict times each pin on its own and covers them
+  (`runs/r22_release.rst`); the listings are incomplete.
 - ECO 3 leaves two gates without a load (`_81209_`, the old D logic of
   `bursts_left[5]`, and `_68450_`, the `last_entry[3]` XNOR), and the flop
   `u_result.bursts_left[5]_reg` holds `beat[3]` under its old name, which
@@ -264,25 +275,28 @@ ECO 2's in the copy in `build/eco3/src`. The edit on 1.4's netlist (plan,
 section ECO 3) uses 11 spares, five tied pins and two moved pins in M1 to
 M4, and takes the flop of the old sixth burst bit as `beat[3]`.
 
-Trial r21e on r21's 1.4 database (level `bse_eco3`; the limits are `bse`'s), with 1.4's (r21 at `bse_eco2`) in brackets where it differs:
+Release 1.5, the ECO 3 part of run r22 (level `bse_eco3`; the limits are `bse`'s), with 1.4's (r22 at `bse_eco2`) in brackets where it differs; the trial r21e on r21's 1.4 database gave the same figures:
 
-| Target | Limit | Measured (r21e, `bse_eco3`) | Source |
+| Target | Limit | Measured (r22, `bse_eco3`) | Source |
 |---|---|---|---|
 | Cells added, removed, moved, resized | none | 0, 0, 0, 0 | sign-off goals, frozen |
-| Nets rerouted | at most 625 | 39 | sign-off goals |
+| Nets rerouted | at most 625 | 39 (28) | sign-off goals |
 | Ports, pins, pin order, outline, clock tree, base layers; V4 to V7 and M5 to M7 | as 1.4 | 0 changes | sign-off frozen |
 | Equivalence with the patched synthesis | equivalent | equivalent | sign-off equiv |
 | Setup at SS, TT, FF | slack >= 0, and +5 ps | +16.2 ps, +154.2 ps (+154.7), +208.0 ps (+208.1) | sign-off slack, goals |
 | Hold at SS, TT, FF | slack >= 0, and +5 ps | +17.2 ps, +13.5 ps, +8.5 ps | sign-off slack, goals |
 | Power at TT, sustained workload | at most 46.0 mW | 43.71 mW (43.70) | sign-off goals |
-| Routing, DRC, GDS | no marker beyond a stock block's | 0 router markers; 0 deck violations beyond the stock block's in sign-off's draw and seeds 1 to 14, which drew all 11 windows with an ECO shape (`runs/drc_windows_r21e.tsv`); 0 shapes missing | sign-off routing, drc, lvs; `make eco3-drc-seeds` |
-| Masks changed | M1 to M4 and V1 to V3 only | M1, V1, M2, V2, M3, V3, M4, in 11 DRC windows | `make eco3-netlist-fault eco3-check-fault eco3-route-check-fault` | ECO 3's edit, pre-route check and route check each seen to fail on a corrupted copy of its input (an extra load on the flop taken for `beat[3]`, the chip enable's OR2x2 on the farthest spare, an M3 wire on its neighbour's track; run by `make eco3-signoff`) |
-| `make eco3-masks` |
+| Routing, DRC, GDS | no marker beyond a stock block's | 0 router markers; 0 deck violations beyond the stock block's in sign-off's draw and seeds 1 to 6, which drew all 11 windows with an ECO shape (`runs/drc_windows_r22.tsv`); 0 shapes missing | sign-off routing, drc, lvs; `make eco3-drc-seeds` |
+| Masks changed | M1 to M4 and V1 to V3 only | M1, V1, M2, V2, M3, V3, M4, in 11 DRC windows | `make eco3-masks` |
+| ECO stage checks | each seen to fail on a corrupted copy of its input | the edit (an extra load on the flop taken for `beat[3]`), the pre-route check (the chip enable's OR2x2 on the farthest spare), the route check (an M3 wire on its neighbour's track) and the masks (a GDS without a change) rejected | `make eco3-netlist-fault eco3-check-fault eco3-route-check-fault eco3-masks-fault`, run by `make eco3-signoff` |
 | Spares | 1.4's free spares, every other tied, open and in place | 11 used, 21 with ECO 2's, farthest cell 13.07 um from a group | `make check-spares-eco3` |
 | SLVT, gated share, scan, shift, clock skew and insertion | as 1.4's bars | 14.8%, 99.4%, 8 of 915 to 916, 0 mismatches, 99.2 ps, 449.9 ps | own checks on `build/eco3` |
 | Standard-cell power at full load; idle and two-term shares | 24.9 mW; 15%, 50% | 24.78 mW; 4.5%, 36.5% | power ratios on the ECO's netlist |
 | No unknown control output after reset | none | 0 of 1,500 cycles on the patched RTL | four-state check in the copy |
 | Coverage, mutants | 90%; sign-off's bars | 100% lines, 99.4% branches; 28 of 30, 17 of 20 | sign-off coverage, mutants |
+| Views | built and read back | abstract and SDCs equal to 1.4's; timing models differ from 1.4's in setup at `cmd_valid` (up to 54.5 ps at SS), `res_ready` (8.4 ps) and `cmd_data[60]` (3.9 ps), elsewhere by 1.1 ps at most; views_readback PASS | `make eco3-views` |
+
+The picture `runs/r21e_eco3_layout.png` marks the spares that ECO 3 uses and the cells that it edits; r22's is the same file byte for byte.
 
 ## ECO 2 (release 1.4)
 
