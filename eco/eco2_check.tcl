@@ -125,11 +125,23 @@ foreach name $eco_nets {
 }
 
 # TIMING
+# Each driver pin is looked up on its own: a list of names handed to
+# get_pins in one piece doubles the escapes of bracketed names, and a pin
+# that is not found stops the check.
+set through_pins {}
+foreach pin $through {
+  set found [get_pins $pin]
+  if {[llength $found] != 1} {
+    puts "$label check: driver pin $pin gives [llength $found] pins in the timing graph"
+    exit 1
+  }
+  lappend through_pins $found
+}
 set worst_setup {}
 set worst_hold {}
-foreach pin $through {
+foreach pin $through found $through_pins {
   foreach {delay scene} {max slow min fast} {
-    set path_ends [find_timing_paths -through [get_pins $pin] -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    set path_ends [find_timing_paths -through $found -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
     if {[llength $path_ends] == 0} {
       log "timing: no $delay path through $pin"
       incr misses
@@ -154,9 +166,9 @@ foreach pin $through {
 }
 log [format "setup at SS: worst %.1f ps through %s to %s" {*}$worst_setup]
 log [format "hold at FF: worst %.1f ps through %s to %s" {*}$worst_hold]
-report_checks -through [get_pins $through] -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+report_checks -through $through_pins -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} > $eco/reports/check_setup.txt
-report_checks -through [get_pins $through] -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+report_checks -through $through_pins -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} > $eco/reports/check_hold.txt
 close $report
 puts "$label check: [llength $eco_nets] nets and [llength $through] driver pins, $misses misses"

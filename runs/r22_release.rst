@@ -93,13 +93,30 @@ nets left without a load (``_10066_`` from ``_81209_``, ``_28752_`` from
 wiring.
 
 The pre-route check's two ``report_checks`` listings
-(``check_setup.txt``, ``check_hold.txt``) leave out the paths through
+(``check_setup.txt``, ``check_hold.txt``) left out the paths through
 ``u_result.beat[2]_reg/QN`` and ``u_result.bursts_left[5]_reg/QN``: the
-list of pins is handed to ``get_pins`` as one string, whose escaped
-brackets are doubled (four STA-0363 warnings in the stage's log). The
-check's verdict does not depend on those listings: it times each driver pin
-on its own, and both pins were timed there with the margin met. The
-listings are incomplete and stay so in this release (README, open items).
+list of pins was handed to ``get_pins`` as one string, whose escaped
+brackets were doubled (four STA-0363 warnings in the stage's log). The
+check's verdict did not depend on those listings: it timed each driver pin
+on its own, and both pins were timed there with the margin met.
+
+After the run, the check looks each driver pin up on its own, stops when
+one is not found, and lists the paths through the pins so found. On r22's
+databases, ``make eco3-check`` (which ran ECO 2's check stage again too,
+its script having changed) gave the same lines as above, and ECO 2's
+``setup at SS: worst 179.1 ps``, ``hold at FF: worst 34.9 ps`` and
+``eco2 check: 20 nets and 21 driver pins, 0 misses`` as in the run; both
+logs are free of STA-0363, and ``check_hold.txt`` now lists paths through
+both pins. ``make eco3-check-fault eco2-check-fault`` passed. The check
+was run once with ``u_result.beat[2]_reg/NOSUCH`` added to ``ECO_THROUGH``
+and stopped::
+
+   eco3 check: driver pin u_result.beat[2]_reg/NOSUCH gives 0 pins in the timing graph
+
+The whole make has not run since that change. The route stages' stamps
+do not hash the check's reports, so a make with the new script runs the two
+check stages again and no stage after them; ECO 3's ``check.txt`` is the
+trial's byte for byte.
 
 Own checks on 1.5's database
 ============================

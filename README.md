@@ -204,13 +204,12 @@ Release 1.3, run r20, with release 1.2's (r16) in brackets where it differs (1.0
 
 Open:
 
-- ECO 3's pre-route check lists its worst paths with `report_checks`
-  through every driver pin, but hands the pins to `get_pins` as one string,
-  so the two pins whose cell names hold brackets
-  (`u_result.beat[2]_reg/QN`, `u_result.bursts_left[5]_reg/QN`) are left
-  out of `check_setup.txt` and `check_hold.txt` with a warning. The
-  check's verdict times each pin on its own and covers them
-  (`runs/r22_release.rst`); the listings are incomplete.
+- The check before routing of ECO 2 and ECO 3 looks each driver pin up on
+  its own since the commit after r22's figures; until then its path
+  listings left out the pins of bracketed cell names (two in ECO 3), while
+  its verdict covered them. The change was run on r22's databases (same
+  verdicts, `runs/r22_release.rst`), but the whole `make signoff` has not
+  run with it.
 - ECO 3 leaves two gates without a load (`_81209_`, the old D logic of
   `bursts_left[5]`, and `_68450_`, the `last_entry[3]` XNOR), and the flop
   `u_result.bursts_left[5]_reg` holds `beat[3]` under its old name, which
