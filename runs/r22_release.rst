@@ -100,7 +100,7 @@ brackets were doubled (four STA-0363 warnings in the stage's log). The
 check's verdict did not depend on those listings: it timed each driver pin
 on its own, and both pins were timed there with the margin met.
 
-After the run, the check looks each driver pin up on its own, stops when
+After the run (f983cda), the check looks each driver pin up on its own, stops when
 one is not found, and lists the paths through the pins so found. On r22's
 databases, ``make eco3-check`` (which ran ECO 2's check stage again too,
 its script having changed) gave the same lines as above, and ECO 2's

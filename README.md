@@ -205,7 +205,7 @@ Release 1.3, run r20, with release 1.2's (r16) in brackets where it differs (1.0
 Open:
 
 - The check before routing of ECO 2 and ECO 3 looks each driver pin up on
-  its own since the commit after r22's figures; until then its path
+  its own since f983cda, after r22's run; until then its path
   listings left out the pins of bracketed cell names (two in ECO 3), while
   its verdict covered them. The change was run on r22's databases (same
   verdicts, `runs/r22_release.rst`), but the whole `make signoff` has not
